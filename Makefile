@@ -25,8 +25,8 @@ ci:
 	@mkdir -p build; rm -f $(CI_LOG).rc; \
 	echo "ci: model, unit benches and verify in the background, log $(CI_LOG)"; \
 	{ $(MAKE) --no-print-directory model units verify > $(CI_LOG) 2>&1; echo $$? > $(CI_LOG).rc; } & \
-	$(MAKE) --no-print-directory place-global && \
-		$(MAKE) --no-print-directory -j6 --output-sync=target ci-flow early scan-sim reset-sim; flow=$$?; \
+	$(MAKE) --no-print-directory place-global CI_PLACE=quick && \
+		$(MAKE) --no-print-directory -j6 --output-sync=target ci-flow early scan-sim reset-sim CI_PLACE=quick; flow=$$?; \
 	wait; cat $(CI_LOG); verify=$$(cat $(CI_LOG).rc 2>/dev/null || echo 1); \
 	echo "ci: flow checks exit $$flow, RTL checks exit $$verify"; \
 	[ $$flow -eq 0 ] && [ $$verify -eq 0 ]
@@ -98,6 +98,18 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place-global: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 
+# CI_PLACE=quick places without timing and routability driving, in a few
+# minutes instead of a quarter of an hour. CI uses it: its checks judge names,
+# constraints, the floorplan, taps and scan, none of them the placement's
+# quality, which the whole flow judges with the stock settings. The setting
+# enters the stage's checksum, so a quick placement is never carried on.
+CI_PLACE ?= full
+ifeq ($(CI_PLACE),quick)
+GPL_QUICK = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+else ifneq ($(CI_PLACE),full)
+$(error CI_PLACE is full or quick, not $(CI_PLACE))
+endif
+
 # Stage checksums, rewritten only when an input's content changes
 $(STAMPS)/synth.sum: FORCE
 	@flow/checksum $@ "$(SYNTH_DONT_USE)" $(SYNTH_INPUTS)
@@ -106,7 +118,7 @@ $(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
 	@flow/checksum $@ "$(PLACE_DONT_USE)" $(FLOORPLAN_INPUTS)
 
 $(STAMPS)/place_global.sum: $(RESULTS)/2_floorplan.odb FORCE
-	@flow/checksum $@ "$(PLACE_DONT_USE)" $(PLACE_GLOBAL_INPUTS)
+	@flow/checksum $@ "$(PLACE_DONT_USE)$(if $(GPL_QUICK), $(GPL_QUICK))" $(PLACE_GLOBAL_INPUTS)
 
 $(STAMPS)/place_detail.sum: $(RESULTS)/3_3_place_gp.odb FORCE
 	@flow/checksum $@ "$(PLACE_DONT_USE)" $(PLACE_DETAIL_INPUTS)
@@ -119,7 +131,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-floorplan
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place_global.sum
-	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" $(GPL_QUICK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place_detail.sum
 	$(ORFS) DONT_USE_CELLS="$(PLACE_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

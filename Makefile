@@ -237,7 +237,7 @@ check-floorplan-bad: $(CHECK_ODB)
 
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/atka_enc/eco
 ECO_INPUTS = $(STAMPS)/final.sum flow/eco.mk flow/eco_faults.py flow/eco_route.sh flow/eco_route.tcl flow/hold_trim.tcl \
-	flow/clock_trim.tcl flow/clock_procs.tcl
+	flow/clock_trim.tcl flow/clock_procs.tcl flow/eco_extract.tcl flow/slew_repair.tcl
 FAULT_RUN = $(FLOW_BUILD)/signoff_faults
 include flow/eco.mk
 
@@ -249,8 +249,11 @@ $(STAMPS)/eco.sum: $(RESULTS)/6_final.gds FORCE
 	@flow/checksum $@ "$(PLACE_DONT_USE)" $(ECO_INPUTS)
 
 # Sign-off's routing check on the base database gives the faults. The ECO
-# reroutes every net around each, and the trim then balances the two clock
-# trees on extracted parasitics.
+# reroutes every net around each, the slew repair splits every net with a load
+# over its slew limit, and the trims then balance the two clock trees and
+# take up hold. Each step after a routing change reads an extraction made in
+# a session of its own (flow/eco_extract.tcl), which never writes the
+# database, since extraction drops the wires' patches.
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sum
 	@mkdir -p $(ECO_RESULTS)
 	-signoff run $(SIGNOFF_CONFIG) --only routing -D variant=base --out $(FAULT_RUN)
@@ -259,8 +262,16 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco.sum
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 		ATKA_ECO_DIR=$(ECO_RESULTS) ATKA_ECO_FAULTS=$(ECO_RESULTS)/faults.txt \
 		DONT_USE_CELLS="$(PLACE_DONT_USE)"
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_route \
+		ATKA_EXTRACT_INPUT=5_4_eco ATKA_EXTRACT_SPEF=$(ECO_RESULTS)/5_4_eco.spef
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/slew_repair.tcl RUN_LOG_NAME_STEM=slew_repair \
+		ATKA_SLEW_INPUT=5_4_eco ATKA_SLEW_SPEF=$(ECO_RESULTS)/5_4_eco.spef ATKA_SLEW_OUTPUT=5_5_slew \
+		DONT_USE_CELLS="$(PLACE_DONT_USE)"
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_slew \
+		ATKA_EXTRACT_INPUT=5_5_slew ATKA_EXTRACT_SPEF=$(ECO_RESULTS)/5_5_slew.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/clock_trim.tcl RUN_LOG_NAME_STEM=clock_trim \
-		ATKA_TRIM_INPUT=5_4_eco ATKA_TRIM_OUTPUT=6_1_fill DONT_USE_CELLS="$(PLACE_DONT_USE)"
+		ATKA_TRIM_INPUT=5_5_slew ATKA_TRIM_SPEF=$(ECO_RESULTS)/5_5_slew.spef ATKA_TRIM_OUTPUT=6_1_fill \
+		DONT_USE_CELLS="$(PLACE_DONT_USE)"
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(PLACE_DONT_USE)" do-6_report do-gds
 
 # ---------------------------------------------------------------------------

@@ -654,7 +654,11 @@ utilization asks for a core of 40,430 um2. The core is a whole number of rows
 (0.27 um) and sites (0.054 um). A core of `2k` rows by `15k` sites is exactly 1.5
 times as wide as it is tall, and `k = 304` gives 246.240 x 164.160 um (608 rows) at
 46.01%. The y margin is 2.16 um (eight rows) and the x margin is 3.24 um, so the
-die is 252.720 x 168.480 um, also exactly 1.5:1.
+die is 252.720 x 168.480 um, also exactly 1.5:1. The floorplan script takes `k`
+from the netlist that it is given. After the RTL change of commit 895984d the
+netlist is smaller, `k = 303` gives a core of 245.430 x 163.620 um (606 rows) at
+46.01%, and the die of the rebuilt layout is 251.910 x 167.940 um, 1.5:1, within
+the locked outline (at most 42,579 um2).
 
 The 30 x 30 um keep-out at the north-west corner of the die holds no cell and no
 signal wire. The rows that cross it are cut at its east edge before tap insertion,

@@ -8,14 +8,11 @@ set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/atka_clock_trim.rpt
 set limit $::env(ATKA_BALANCE_LIMIT)
 
-# Extract the routed wires with the platform's rules and cut resistances
-source $::env(SET_RC_TCL)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/atka_clock_trim.spef
-write_spef $spef
+# The routed wires' parasitics, extracted with the platform's rules in a
+# session of its own (flow/eco_extract.tcl), since extraction drops the
+# wires' patches from the database that this session writes
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ATKA_TRIM_SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -101,6 +98,14 @@ if {$offset > $limit} {
 
 # Hold at the target on the extracted parasitics
 source $::env(ATKA_ROOT)/flow/hold_trim.tcl
+
+# Neither trim may leave a slew over its limit
+set slew_count [sta::max_slew_violation_count]
+puts "Max slew violations after the trims: $slew_count"
+if {$slew_count} {
+  report_check_types -max_slew -violators -max_count 20
+  utl::warn FLW 951 "$slew_count pins over their slew limit after the trims"
+}
 
 # Write the trimmed database
 write_db $::env(RESULTS_DIR)/$::env(ATKA_TRIM_OUTPUT).odb

@@ -17,3 +17,10 @@ export ATKA_BALANCE_LIMIT = 10
 export ATKA_HOLD_TARGET = 8
 export ATKA_HOLD_SETUP_ROOM = 30
 export ATKA_HOLD_SETUP_FLOOR = 5
+
+# Slew repair after the routing ECO (flow/slew_repair.tcl): the most loads
+# that one new buffer takes from a net with a load over its slew limit, and
+# the buffer. Each group of 24 loads of the transpose's select nets has about
+# 22 fF of pins.
+export ATKA_SLEW_GROUP = 24
+export ATKA_SLEW_BUFFER = BUFx6f_ASAP7_75t_L

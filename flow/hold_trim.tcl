@@ -17,7 +17,8 @@
 # Settings (ps): ATKA_HOLD_TARGET, the hold slack to reach at each corner;
 # ATKA_HOLD_SETUP_ROOM, the setup slack that a cell's output must have before
 # it moves; ATKA_HOLD_SETUP_FLOOR, the setup slack below which a move is
-# undone (the worst setup slack before the trim, if that is lower).
+# undone (the worst setup slack before the trim, if that is lower). A move
+# whose output net then holds a pin over its slew limit is undone too.
 
 set hold_target $::env(ATKA_HOLD_TARGET)
 set setup_room $::env(ATKA_HOLD_SETUP_ROOM)
@@ -80,6 +81,20 @@ proc data_path_cells {path_end} {
   return $cells
 }
 
+# The nets that hold a pin over its slew limit, from the timer's report
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    }
+  }
+  return $nets
+}
+
 proc hold_paths {target} {
   return [find_timing_paths -path_delay min -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max $target -sort_by_slack]
@@ -97,6 +112,7 @@ proc worst_hold {} {
 puts $hold_channel "Hold target $hold_target ps, setup room $setup_room ps, setup floor [format %.2f $setup_floor] ps"
 puts $hold_channel "Before the trim: worst hold [worst_hold], worst setup [format %.2f [worst_setup]] ps"
 set moved {}
+set slew_before [sta::max_slew_violation_count]
 for {set round 1} {$round <= 4} {incr round} {
   # The timer frees its paths at the next search, so each path's cells are
   # read out first
@@ -157,10 +173,24 @@ for {set round 1} {$round <= 4} {incr round} {
       incr undone
     }
   }
+  # Undo the moves whose slower output takes a load over its slew limit
+  if {[sta::max_slew_violation_count] > $slew_before} {
+    set late_nets [slew_violator_nets]
+    dict for {cell change} $chosen {
+      foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction==output"] {
+        if {[dict exists $late_nets [get_full_name [get_nets -of_objects $pin]]]} {
+          replace_cell $cell [lindex $change 0]
+          dict unset chosen $cell
+          incr undone
+          break
+        }
+      }
+    }
+  }
   dict for {cell change} $chosen {
     dict lappend moved $cell [lindex $change 1]
   }
-  puts $hold_channel [format "Round %d: %d paths below %s ps, %d cells moved, %d undone for setup; worst hold %s, worst setup %.2f ps" \
+  puts $hold_channel [format "Round %d: %d paths below %s ps, %d cells moved, %d undone for setup or slew; worst hold %s, worst setup %.2f ps" \
     $round [llength $paths] $hold_target [dict size $chosen] $undone [worst_hold] [worst_setup]]
 }
 

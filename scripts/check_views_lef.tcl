@@ -24,9 +24,10 @@ proc first_of {names} {
   return ", first [lindex [lsort -dictionary $names] 0]"
 }
 
-# Outline and keep-out of the specification
-set die_width 252.720
-set die_height 168.480
+# Outline and keep-out of the specification (Floorplan: the rebuilt layout,
+# k = 303)
+set die_width 251.910
+set die_height 167.940
 set keepout $::env(ATKA_KEEPOUT)
 set keepout_x1 0.0
 set keepout_y1 [expr {$die_height - $keepout}]

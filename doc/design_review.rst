@@ -163,35 +163,38 @@ recorded in runs/.
      - Result
    * - R1, R4, R5, R7, S2, S3
      - The top-level bench passes every run and every word matches the model
-       (`signoff-1`, bench 14 of 14). The model self-check passes, accumulated
+       (`signoff-5`, bench 14 of 14). The model self-check passes, accumulated
        charge against accumulated budget included.
    * - R2, R8, S4
      - The control unit bench passes, with each reset in each cycle of a transfer
        and `rst_n` falling before odd and even core edges with requests waiting.
-       The top-level reset runs pass (`signoff-1`).
+       The top-level reset runs pass (`signoff-5`).
    * - R3
      - The bench passes on the synthesized and the final netlist from three random
-       starts and all ones (`signoff-1`, gatesim 20 of 20), and the four-state
-       simulation finds all 16 control outputs known after reset (`route-1`).
+       starts and all ones (`signoff-5`, gatesim 20 of 20), and the four-state
+       simulation finds all 16 control outputs known after reset (`signoff-5`).
    * - R6
      - No instance of any kind and no signal wire lies in the keep-out on the
-       routed design (`route-1`, layout check). The check fails on copies with a
+       routed design (`signoff-5`, layout check). The check fails on copies with a
        cell or a wire moved into it.
    * - R9
      - The scan shift simulation passes through all eight chains of the final
-       netlist (`route-1`).
+       netlist (`signoff-5`).
    * - R10
      - The size table holds the first synthesis's counts (specification, Size).
    * - R11
-     - Global routing has no overflow, with 28% usage on M2 (`route-1`). The
+     - Global routing has no overflow, with 27.9% usage on M2 (`route-5`). The
        density map was not read separately.
    * - R12
-     - The static drop is 0.56% (`signoff-1`), against 3%.
+     - The static drop is 0.55% (`signoff-5`), against 3%.
    * - R13
-     - The die is 252.720 x 168.480 um, exactly 1.5:1, at 46.02% (floorplan check).
+     - The die is 251.910 x 167.940 um, exactly 1.5:1, at 46.01% on the rebuilt
+       layout (`route-5`, floorplan check); `route-1`'s was 252.720 x 168.480 um.
    * - R14
-     - Each SRAM clock pin arrives within -9.2 to +12.6 ps of the mean of the
-       registers that talk to it at SS (`route-1`, skew script).
+     - Each SRAM clock pin arrives within -26.7 to +10.7 ps of the mean of the
+       registers that talk to it at SS on the rebuilt layout (`signoff-5`, skew
+       script; -9.2 to +12.6 ps on `route-1`). Setup and hold of every SRAM path
+       pass at every corner (`signoff-5`).
    * - S1
      - Setup and hold pass in every mode and corner with the 20 ps port skew in
-       the inter-clock uncertainty (`signoff-1`).
+       the inter-clock uncertainty (`signoff-5`).

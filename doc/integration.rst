@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-`atka_enc` is a flat hard macro for the processor's top level, 252.720 x 168.480 um,
+`atka_enc` is a flat hard macro for the processor's top level, 251.910 x 167.940 um,
 with signals on M2 to M7 and its supply on an M8 and M9 mesh. These notes give what
 the top level must provide and check. The ports and registers are in the interface
 specification, and the build that produces the views is in the README. The figures
-below come from `route-1` and its sign-off (`signoff-1`), the last layout signed
-off in full, whose views are the ones under `views/`. That layout predates the RTL
-change of commit 895984d, so its figures will be replaced by those of the rebuilt
-layout (`route-2`) and its views once it is signed off.
+below come from the rebuilt layout: `route-5`, its ECO stage (`eco-3`) and the
+whole sign-off of that database (`signoff-5`), whose views are the ones under
+`views/`. Where a figure is still that of the earlier layout `route-1`, the text
+says so.
 
 Views
 -----
@@ -46,14 +46,17 @@ The views are more optimistic than the flat block in three ways, and you must
 allow for them at the top level or time the macro flat from its netlist and SPEF:
 
 * The views hold no on-chip variation. Their setup and hold checks are the block's
-  without its 5% derates, which on `route-1` is 14 to 30 ps at SS and 9 to 15 ps at
-  FF.
+  without its 5% derates, which on the rebuilt layout is 17.6 to 29.8 ps at SS,
+  13.1 to 22.5 ps at TT and 10.6 to 18.4 ps at FF on the measured arcs.
 * Each output has one clock-to-output arc, the latest. The block's earliest output
-  comes up to 27.5 ps sooner at SS and 13 ps at FF, so hold at a receiver of a macro output reads that
-  much better from the view than it is.
-* An output's arc is characterized at the pin without the block's wire to it.
-  `scan_out[7]`, whose buffer stands far from its pin, reads up to 15 ps early
-  at a 5 fF load, `sin_ready` 4 to 6 ps, and the other outputs under 2 ps.
+  comes up to 29.3 ps sooner at SS, 19.5 ps at TT and 13.5 ps at FF, so hold at a
+  receiver of a macro output reads that much better from the view than it is.
+* An output's arc is characterized at the pin without the block's wire to it. At
+  a 5 fF load `scan_out[0]` reads up to 16.4 ps early, `scan_out[7]` 10.1 ps,
+  `sin_ready` 8.2 ps, `cout_last` and `cout_valid` 3.6 ps, `cout_data[0]` 2.5 ps,
+  and the other measured outputs under 2 ps.
+
+These figures come from `make check-views` on `signoff-5`'s database.
 
 Clocks
 ------
@@ -82,25 +85,26 @@ views give it (`min_clock_tree_path` and `max_clock_tree_path`, rising edge):
      - `axi_aclk` min
      - `axi_aclk` max
    * - SS
-     - 197.7 ps
-     - 259.8 ps
-     - 277.0 ps
-     - 297.0 ps
+     - 226.9 ps
+     - 306.5 ps
+     - 256.0 ps
+     - 274.4 ps
    * - TT
-     - 151.5 ps
-     - 200.9 ps
-     - 205.1 ps
-     - 220.3 ps
+     - 174.5 ps
+     - 241.2 ps
+     - 195.0 ps
+     - 208.6 ps
    * - FF
-     - 125.0 ps
-     - 171.2 ps
-     - 164.4 ps
-     - 177.2 ps
+     - 145.0 ps
+     - 205.9 ps
+     - 160.6 ps
+     - 171.7 ps
 
 The specification holds the two trees' mean insertion delays within 10 ps of
-each other inside the macro. On `route-1` they were 22.8 ps apart at SS, 17.7 ps at
-TT and 13.6 ps at FF, outside that limit, and the rebuilt layout trims the AXI
-tree's delay chain after routing to meet it. Balance your own tree to these figures. In `shift` both
+each other inside the macro. The clock trim after routing sizes the AXI tree's
+delay chain for that, and the rebuilt layout's means are 275.9 and 276.8 ps at SS,
+210.1 and 209.9 ps at TT, 173.4 and 172.0 ps at FF (0.9, 0.2 and 1.4 ps apart;
+skew script, `signoff-5`). Balance your own tree to these figures. In `shift` both
 clock ports carry the 100 MHz scan clock.
 
 Resets
@@ -159,18 +163,19 @@ parasitics and 5% derates:
      - `func`
      - `shift`
    * - SS
-     - +7.3 ps
-     - +7.3 ps
+     - +25.6 ps
+     - +25.6 ps
    * - TT
-     - +4.6 ps
-     - +4.6 ps
+     - +15.4 ps
+     - +15.4 ps
    * - FF
-     - +0.1 ps
-     - +0.1 ps
+     - +8.03 ps
+     - +8.03 ps
 
-These are below the 5 ps that the specification asks for at TT and FF. The rebuilt
-layout leaves it by a hold trim after routing, on extracted parasitics, which moves
-a cell of each short path to a slower flavour of the same layout.
+These figures are `signoff-5`'s. The flow repairs hold to 10 ps after the tree,
+and a hold trim after routing, on extracted parasitics, moves a cell of each path
+below 8 ps to a slower flavour of the same layout; it moved 13 cells on the
+rebuilt layout (`eco-3`).
 
 Pins
 ----
@@ -191,8 +196,9 @@ below runs M8 (horizontal, 1.6 um at 10.8 um), M7 (0.544 um at 10.8 um), M6 (0.2
 at 5.4 um) and M5 (0.12 um at 2.7 um) down to the M1 and M2 rails.
 
 The specification holds the static drop inside the macro to 3% of the supply on each
-rail. Sign-off measured 0.56% (3.95 mV) on `route-1` with the supply applied at every M9 strap, at the
-workload's power at TT (83.2 mW). The drop in the top level's grid and bumps adds
+rail. Sign-off measured 0.55% (3.88 mV) on the rebuilt layout with the supply
+applied at the 23 M9 pin shapes of each net, at the workload's power at TT
+(83.2 mW, of which the SRAMs' model gives 53.8 mW; `signoff-5`). The drop in the top level's grid and bumps adds
 to it, so the chip's budget must leave the macro at least that share.
 
 Keep-out
@@ -222,7 +228,7 @@ high shifts the eight chains from `scan_in[i]` to `scan_out[i]`.
      - `axi_clk`
      - 101
 
-These lengths are those of the current netlist as stitched in `route-2` (12,470
+These lengths are those of the rebuilt layout's netlist (`route-5`, 12,470
 flip-flops). `route-1`'s netlist had 12,598.
 
 Every flip-flop is an SDFH cell, which has only an inverted output, so each stage

@@ -519,6 +519,15 @@ slower flavour of the same layout (SLVT to LVT, LVT to RVT), where the setup sla
 through that cell is at least 30 ps and no setup path falls below 5 ps. The move
 needs no new routing.
 
+Every input pin's transition stays within its library limit (320 ps) on extracted
+parasitics. On ASAP7's lower metals a wide net's wire resistance can make most of
+the slew: one transpose select net of 84 loads within 8.4 x 13.5 um reached 349 ps
+at FF while its driver's output switched in 36 ps. Before the trims, the ECO stage
+therefore splits every net with a pin over its limit into groups of at most 24
+loads, each under a new BUFx6f at the group's centre, and routes the changed nets
+again. Every extraction in that stage runs in a session that never writes the
+database, since extraction drops the router's patches from the wires.
+
 Every flip-flop is scanned. The flow maps flip-flops to cells with a scan twin,
 swaps them to SDFH cells at the floorplan, and stitches eight chains by location
 after global placement, seven on `clk` and one on `axi_clk`, so that no chain mixes

@@ -185,3 +185,51 @@ fakeram model's single typical view and are estimates.
      - 79,530
      - 
      - `route-5.rst`
+   * - `signoff-4`
+     - 4f422d9
+     - ECO stage with trims, views and whole sign-off on `route-5`'s build: FAIL (routing, drc, lvs, electrical)
+     - 0 (worst slack +0.26 at SS)
+     - 0
+     - +8.01 (FF)
+     - 
+     - 24,758 (deck), from patches lost in extraction
+     - 79,530
+     - 11,539
+     - `signoff-4.rst`
+   * - `eco-3`
+     - 244fc15
+     - slew repair (4 buffers, detailed route again) and trims on `route-5`'s routed database
+     - 0 (worst slack +0.25)
+     - 0
+     - +8.03 (FF, after the hold trim)
+     - 
+     - 0 (router)
+     - 79,534
+     - 
+     - `eco-3.rst`
+   * - `clean-1`
+     - 4f422d9
+     - clean `make signoff` from an empty build, stopped in the first detailed pass; equal to `route-5` through global route
+     - 
+     - 
+     - 
+     - 
+     - 8,509 at 70% of the first pass
+     - 
+     - 
+     - `clean-1.rst`
+   * - `signoff-5`
+     - 244fc15
+     - whole sign-off of `eco-3`'s database with `--record`: SIGNOFF PASS
+     - 0 (worst slack +0.25 at SS)
+     - 0
+     - +8.03 (FF)
+     - 0
+     - 0 (deck, routing check, router)
+     - 79,534
+     - 11,539
+     - `signoff-5.rst`
+
+`runs/signoff.csv` is written by `signoff run signoff/atka_enc.toml --record`; the
+committed file is `signoff-5`'s, and later sign-off runs compare their main
+figures with it.

@@ -4,8 +4,9 @@ signoff-5: whole sign-off of route-5 after the slew repair and trims: SIGNOFF PA
 `signoff run signoff/atka_enc.toml --record` on the ECO stage's result of `eco-3`
 (commit 244fc15's scripts on `route-5`'s build), after `make handoff` wrote the
 views from sign-off's own extraction and they were copied into `views/`, with the
-configuration and limits of commit 244fc15. It took 29 min 32 s at a peak of
-12.2 GB. The project's own checks ran beside it (`make layout-checks scan-sim
+configuration and limits of commit 244fc15; that build's signoff/pending held
+only the project's tree-balance row, which no sign-off check reads. It took
+29 min 32 s at a peak of 12.2 GB. The project's own checks ran beside it (`make layout-checks scan-sim
 reset-sim check-views`, with the hand-off's extraction of the same database).
 
 This is SIGNOFF PASS on a build made stage by stage, not on a clean `make
@@ -118,4 +119,36 @@ arcs at SS, TT and FF, but its LEF check failed 9 items on this first run: it
 held the abstract to `route-1`'s 252.720 x 168.480 um outline, so the size, the
 east and north pins' edges and the obstruction areas were measured against the
 wrong die. With the script corrected to the specification's outline of the
-rebuilt layout (commit after 244fc15), it was run again; see below.
+rebuilt layout (commit e493dd9), it was run again and passed; see below.
+
+Second run of `make check-views` with the corrected script (commit e493dd9):
+
+.. code-block:: text
+
+   Liberty read-back at SS: all 96 arcs within 2 ps of the block
+   Liberty read-back at TT: all 96 arcs within 2 ps of the block
+   Liberty read-back at FF: all 96 arcs within 2 ps of the block
+   PASS  size 251.910 x 167.940 um, the die of the database and the specification (251.910 x 167.940 um)
+   PASS  every port of the database is a pin and no other (0 missing, 0 extra)
+   PASS  every pin has the shapes and layers of its port in the database (0 differ)
+   PASS  223 signal pins on the edges and layers of the specification, clear of the keep-out
+   PASS  supply pin VDD is POWER on M9 (layers: M9)
+   PASS  supply pin VSS is GROUND on M9 (layers: M9)
+   PASS  M1 obstructed over the die outside the keep-out (41405.8 of 41405.8 um2)
+   PASS  M2 obstructed over the die outside the keep-out (41405.8 of 41405.8 um2)
+   PASS  M3 obstructed over the die outside the keep-out (41405.8 of 41405.8 um2)
+   PASS  M4 obstructed over the die outside the keep-out (41405.8 of 41405.8 um2)
+   PASS  M5 obstructed over the die outside the keep-out (41405.8 of 41405.8 um2)
+   PASS  M6 obstructed over the die outside the keep-out (41405.8 of 41405.8 um2)
+   PASS  M7 obstructed over the die outside the keep-out (41405.8 of 41405.8 um2)
+   PASS  keep-out open on every layer that the block leaves empty there (0 closed)
+   PASS  keep-out covered on every layer that the block draws on there (0 open)
+   Abstract check: all passed
+   Moved the setup_rising arc of sin_valid 20 ps later
+   PASS: the Liberty read-back failed on a view with an arc 20 ps late, as it must
+   Moved pin sin_sof 20 um north
+   FAIL  every pin has the shapes and layers of its port in the database (1 differ, first sin_sof)
+   PASS: the LEF check failed on a LEF with a fault (pin), as it must
+   Covered the keep-out on M4
+   FAIL  keep-out open on every layer that the block leaves empty there (1 closed, first M4)
+   PASS: the LEF check failed on a LEF with a fault (keepout), as it must

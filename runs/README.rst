@@ -229,6 +229,17 @@ fakeram model's single typical view and are estimates.
      - 79,534
      - 11,539
      - `signoff-5.rst`
+   * - `signoff-6`
+     - c27c101
+     - `signoff run --release` on `signoff-5`'s build: SIGNOFF PASS (a trial, not the release)
+     - 0 (worst slack +0.25 at SS)
+     - 0
+     - +8.03 (FF)
+     - 0
+     - 0
+     - 79,534
+     - 11,539
+     - `signoff-6.rst`
 
 `runs/signoff.csv` is written by `signoff run signoff/atka_enc.toml --record`; the
 committed file is `signoff-5`'s, and later sign-off runs compare their main

@@ -237,7 +237,7 @@ check-floorplan-bad: $(CHECK_ODB)
 
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/atka_enc/eco
 ECO_INPUTS = $(STAMPS)/final.sum flow/eco.mk flow/eco_faults.py flow/eco_route.sh flow/eco_route.tcl flow/hold_trim.tcl \
-	flow/clock_trim.tcl flow/clock_procs.tcl flow/eco_extract.tcl flow/slew_repair.tcl
+	flow/clock_trim.tcl flow/clock_procs.tcl flow/eco_extract.tcl flow/slew_repair.tcl flow/slew_procs.tcl
 FAULT_RUN = $(FLOW_BUILD)/signoff_faults
 include flow/eco.mk
 

@@ -81,16 +81,12 @@ proc data_path_cells {path_end} {
   return $cells
 }
 
-# The nets that hold a pin over its slew limit, from the timer's report
+# The nets that hold a pin over its slew limit
+source $::env(ATKA_ROOT)/flow/slew_procs.tcl
 proc slew_violator_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -max_count 100000
-  set text [sta::redirect_string_end]
   set nets {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
-    }
+  foreach pin [slew_violators] {
+    dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
   }
   return $nets
 }

@@ -7,8 +7,11 @@ the top level must provide and check. The ports and registers are in the interfa
 specification, and the build that produces the views is in the README. The figures
 below come from the rebuilt layout: `route-5`, its ECO stage (`eco-3`) and the
 whole sign-off of that database (`signoff-5`), whose views are the ones under
-`views/`. Where a figure is still that of the earlier layout `route-1`, the text
-says so.
+`views/`. Release 1.0 (commit 576cabb) was built by a clean `make signoff`
+(`clean-2`) whose databases and views are bit for bit these, so every figure
+here holds for the released package; its file list with sizes and sha256 sums is
+in the release record (`runs/release-1.0.rst`). Where a figure is still that of
+the earlier layout `route-1`, the text says so.
 
 Views
 -----
@@ -34,6 +37,11 @@ committed under `views/`, and sign-off's rebuilt check compares them with each b
      - `atka_enc_SS.spef`, `atka_enc_TT.spef`, `atka_enc_FF.spef`
    * - Constraints
      - `atka_enc_func.sdc`, `atka_enc_shift.sdc`
+
+The three SPEF files are the same file: the kit has one set of extraction rules,
+so sign-off's extraction gives the same resistances and capacitances at SS, TT and
+FF, and the corners differ only in their cell libraries. They are kept per corner
+so that a top level that reads one SPEF per corner finds each.
 
 Each Liberty view is written in a session with only its corner loaded, from the
 functional SDC without `set_driving_cell` and `set_load`, so that neither the clock

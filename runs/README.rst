@@ -240,6 +240,28 @@ fakeram model's single typical view and are estimates.
      - 79,534
      - 11,539
      - `signoff-6.rst`
+   * - `clean-2`
+     - 576cabb
+     - clean `make signoff`, flow to GDS, ECO stage, views, whole sign-off and project checks: SIGNOFF PASS
+     - 0 (worst slack +0.25 at SS)
+     - 0
+     - +8.03 (FF)
+     - 0
+     - 0 (deck, routing check, router)
+     - 79,534
+     - 11,539
+     - `clean-2.rst`
+   * - `release-1.0`
+     - 576cabb
+     - `signoff run --release` on `clean-2`'s build: SIGNOFF PASS; release 1.0
+     - 0 (worst slack +0.25 at SS)
+     - 0
+     - +8.03 (FF)
+     - 0
+     - 0
+     - 79,534
+     - 11,539
+     - `release-1.0.rst`
 
 `runs/signoff.csv` is written by `signoff run signoff/atka_enc.toml --record`; the
 committed file is `signoff-5`'s, and later sign-off runs compare their main

@@ -502,3 +502,98 @@ early: $(RESULTS)/3_3_place_gp.odb
 
 flow-clean:
 	rm -rf $(ORFS_WORK) $(STAMPS) $(SCRATCH)
+
+# ===========================================================================
+# ECO 1 on release 1.0 (release 1.1): the half-carry limit
+# ===========================================================================
+# Release 1.0's rtl/ and tb/ stay as they are, so that make signoff still
+# rebuilds 1.0's databases. Every change of the ECO to the RTL, the model, the
+# bench and its cases is a patch under eco/eco1/, applied in name order to a
+# copy under build/eco1/src. The copy's design.json names the copy's files by
+# their paths from the project's root, as sign-off reads them.
+
+ECO1_SRC = build/eco1/src
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED = rtl tb model tests design.json
+
+.PHONY: eco1-src
+
+eco1-src: $(ECO1_SRC)/design.json
+
+$(ECO1_SRC)/design.json: $(ECO1_PATCHES) $(wildcard eco/eco1/*.sh) design.json $(RTL_FILES) \
+		$(wildcard tb/*) $(wildcard model/*.py) $(shell find tests -type f 2>/dev/null) eco/eco1_design.py
+	rm -rf $(ECO1_SRC); mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+		echo "Applying $$patch"; \
+		patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	@if [ -x eco/eco1/post.sh ]; then echo "Running eco/eco1/post.sh"; (cd $(ECO1_SRC) && $(CURDIR)/eco/eco1/post.sh) || exit 1; fi
+	cp $(ECO1_SRC)/design.json $(ECO1_SRC)/design_flow.json
+	python3 eco/eco1_design.py $(ECO1_SRC)/design.json $(ECO1_SRC)
+
+# Synthesis of the patched RTL with release 1.0's settings. The flow reads
+# design_flow.json, whose paths count from the copy's folder.
+ECO1_BUILD = $(CURDIR)/build/eco1
+ECO1_SYNTH = $(ECO1_BUILD)/orfs/results/asap7/atka_enc/base/1_2_yosys.v
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_SRC)/design.json
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO1_BUILD) ATKA_DESIGN=$(CURDIR)/$(ECO1_SRC)/design_flow.json
+
+# ---------------------------------------------------------------------------
+# ECO 1 stage on release 1.0's final database, written as the flow variant
+# eco1
+# ---------------------------------------------------------------------------
+
+ECO1_RESULTS = $(ORFS_WORK)/results/asap7/atka_enc/eco1
+ECO1_WORK = $(FLOW_BUILD)/eco1/stage
+ECO1_SYNTH_ODB = $(ECO1_BUILD)/orfs/results/asap7/atka_enc/base/1_synth.odb
+ECO1_LIBERTY = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,RVT LVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)))
+ECO1_STAGE_FILES = flow/eco1/dump_netlist.tcl flow/eco1/dump_nets.tcl flow/eco1/cones.py \
+	flow/eco1/apply.tcl flow/eco1/hold_nets.py flow/eco1/route.tcl flow/eco1/splice.py flow/eco1/finish.tcl
+# Nets with a wire on M1 to M3 this close to a new cell (um) stay free to move
+ECO1_FREE_MARGIN = 1.0
+ECO1_RUN = $(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" run ATKA_ECO1_WORK=$(ECO1_WORK)
+
+.PHONY: eco1
+
+eco1: $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_SYNTH_ODB): $(ECO1_SRC)/design.json
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO1_BUILD) ATKA_DESIGN=$(CURDIR)/$(ECO1_SRC)/design_flow.json
+
+$(STAMPS)/eco1.sum: $(ECO_RESULTS)/6_final.gds $(ECO1_SYNTH_ODB) FORCE
+	@flow/checksum $@ "$(PLACE_DONT_USE) $(ECO1_FREE_MARGIN)" $(STAMPS)/eco.sum $(ECO1_BUILD)/stamps/synth.sum $(ECO1_STAGE_FILES)
+
+# The patch is the patched netlist's cone of every register whose next state
+# changed, and the new cells go in with every other cell locked. Only the
+# nets whose pins changed are routed again, in a copy of the database where
+# every other net is held as fixed shapes, and their wires are spliced back.
+$(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
+	@rm -rf $(ECO1_WORK); mkdir -p $(ECO1_RESULTS) $(ECO1_WORK)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_base.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_base.sdc
+	ATKA_DUMP_ODB=$(RESULTS)/1_synth.odb ATKA_DUMP_OUT=$(ECO1_WORK)/base_synth.txt \
+		openroad -no_splash -exit flow/eco1/dump_netlist.tcl
+	ATKA_DUMP_ODB=$(ECO1_SYNTH_ODB) ATKA_DUMP_OUT=$(ECO1_WORK)/eco1_synth.txt \
+		openroad -no_splash -exit flow/eco1/dump_netlist.tcl
+	ATKA_DUMP_ODB=$(ECO1_RESULTS)/6_base.odb ATKA_DUMP_OUT=$(ECO1_WORK)/base_nets.txt \
+		openroad -no_splash -exit flow/eco1/dump_nets.tcl
+	python3 flow/eco1/cones.py $(ECO1_WORK)/base_synth.txt $(ECO1_WORK)/eco1_synth.txt \
+		$(ECO1_WORK)/base_nets.txt $(ECO1_WORK)/patch.txt $(ECO1_LIBERTY)
+	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/apply.tcl RUN_LOG_NAME_STEM=eco1_apply \
+		ATKA_ECO1_INPUT=6_base ATKA_ECO1_PATCH=$(ECO1_WORK)/patch.txt ATKA_ECO1_CHAINS=$(RESULTS)/scan_chains.txt
+	openroad -python -no_splash -exit flow/eco1/hold_nets.py $(ECO1_RESULTS)/5_1_eco1_edit.odb \
+		$(ECO1_WORK)/touched_nets.txt $(ECO1_WORK)/cells_added.txt $(ECO1_FREE_MARGIN) \
+		$(ECO1_WORK)/held.def $(ECO1_WORK)/near_nets.txt
+	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=eco1_route \
+		ATKA_ECO1_HELD_DEF=$(ECO1_WORK)/held.def ATKA_ECO1_ROUTED_DEF=$(ECO1_WORK)/routed.def
+	openroad -python -no_splash -exit flow/eco1/splice.py $(ECO1_RESULTS)/5_1_eco1_edit.odb \
+		$(ECO1_WORK)/routed.def $(ECO1_WORK)/touched_nets.txt $(ECO1_WORK)/near_nets.txt \
+		$(ECO1_RESULTS)/5_2_eco1_route.odb $(ECO1_WORK)/rerouted_nets.txt
+	cp $(ECO1_RESULTS)/5_1_eco1_edit.sdc $(ECO1_RESULTS)/5_2_eco1_route.sdc
+	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/finish.tcl RUN_LOG_NAME_STEM=eco1_finish ATKA_ECO1_INPUT=5_2_eco1_route
+	$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" do-6_report do-gds

@@ -203,8 +203,9 @@ Fields not listed read as 0 and ignore writes.
    * - 0x008
      - `BUDGET`
      - RW
-     - [14:0] slice budget in bits
-     - 8192
+     - [14:0] slice budget in bits; [15] `HALF_CARRY` (from release 1.1 on):
+       limit the carry to half a budget, rounded down, in place of one budget
+     - 8192 (`HALF_CARRY` 0)
    * - 0x00C
      - `CARRY`
      - RO
@@ -290,8 +291,8 @@ register or resource.
        the encoder updates the register
      - the encoder's update is kept, and the write only clears the W1C flags
        that it names
-   * - write to `BUDGET` while slices are in flight
-     - A slice uses the budget in force when its last coefficient enters the rate
+   * - write to `BUDGET` (budget or `HALF_CARRY`) while slices are in flight
+     - A slice uses the budget and `HALF_CARRY` in force when its last coefficient enters the rate
        estimator, more than 1,000 cycles after its last beat is accepted and at
        most 12 cycles before its decision. A write completed before the slice's
        last beat is accepted therefore applies to that slice, and a write

@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Routing copy of the edited ECO database, with every held wire fixed.
+
+Usage: openroad -python hold_nets.py EDITED_ODB TOUCHED_NETS NEW_CELLS MARGIN_UM OUT_DEF NEAR_NETS
+
+The detailed router rips up and reroutes neighbours of the nets that it
+routes, and on a routed database it runs every pass over the whole die. Here
+each net that the ECO did not touch becomes a special net, its wires turned
+into special shapes, so that the router sees only the touched nets as its
+own and treats everything else as fixed. A net with a wire on M1 to M3 within
+MARGIN_UM of a new cell stays an ordinary net with its wire: held, the new
+cells' pins had no way out on M2 (eco1-1). The router may then move it, and
+flow/eco1/splice.py takes its new wire only if it changed. The copy is
+written as DEF for a session of its own (flow/eco1/route.tcl); the edited
+database is not changed.
+"""
+
+import sys
+
+import odb
+
+
+def main():
+    edited, touched_path, cells_path, margin_um, out_def, near_path = sys.argv[1:7]
+    database = odb.dbDatabase.create()
+    odb.read_db(database, edited)
+    block = database.getChip().getBlock()
+    with open(touched_path) as handle:
+        touched = {line.rstrip("\n") for line in handle if line.strip()}
+
+    # Index the new cells by row, widened by the margin
+    margin = int(float(margin_um) * block.getDbUnitsPerMicron())
+    row_height = block.getRows()[0].getSite().getHeight()
+    areas = {}
+    with open(cells_path) as handle:
+        for line in handle:
+            box = block.findInst(line.split()[0]).getBBox()
+            area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+            for row in range(area[1] // row_height, area[3] // row_height + 1):
+                areas.setdefault(row, []).append(area)
+
+    def near(shape, layer_name):
+        if layer_name not in ("M1", "M2", "M3", "V1", "V2"):
+            return False
+        for row in range(shape.yMin() // row_height, shape.yMax() // row_height + 1):
+            for x0, y0, x1, y1 in areas.get(row, ()):
+                if shape.xMin() < x1 and shape.xMax() > x0 and shape.yMin() < y1 and shape.yMax() > y0:
+                    return True
+        return False
+
+    # Keep the nets beside the new cells ordinary
+    near_nets = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getName() in touched or wire is None or net.isSpecial():
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        found = False
+        while not found and paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    layers = [box.getTechLayer().getName() for box in via.getBoxes() if box.getTechLayer()]
+                else:
+                    layers = [shape.getTechLayer().getName()]
+                if any(near(shape, name) for name in layers):
+                    found = True
+                    break
+        if found:
+            near_nets.append(net.getName())
+    near_set = set(near_nets)
+    with open(near_path, "w") as handle:
+        for name in near_nets:
+            handle.write(name + "\n")
+
+    # Turn each held net's wire into special shapes
+    held = 0
+    shapes = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getName() in touched or net.getName() in near_set or wire is None or net.isSpecial():
+            continue
+        special = odb.dbSWire.create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    odb.dbSBox.create(special, via, path_shape.point.x(), path_shape.point.y(), "NONE")
+                else:
+                    odb.dbSBox.create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                      shape.xMax(), shape.yMax(), "NONE")
+                shapes += 1
+        odb.dbWire.destroy(wire)
+        net.setSpecial()
+        for iterm in net.getITerms():
+            iterm.setSpecial()
+        held += 1
+
+    # Check that every touched net is open
+    for name in touched:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"hold_nets: no net {name}")
+        if net.getWire() is not None:
+            sys.exit(f"hold_nets: {name} still has a wire")
+
+    print(f"hold_nets: {held} nets held with {shapes} shapes, {len(near_nets)} left free beside the "
+          f"new cells, {len(touched)} nets to route")
+    odb.write_def(block, out_def)
+
+
+if __name__ == "__main__":
+    main()

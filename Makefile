@@ -24,7 +24,7 @@ CI_LOG = $(CURDIR)/build/ci_verify.log
 ci:
 	@mkdir -p build; rm -f $(CI_LOG).rc; \
 	echo "ci: model, unit benches and verify in the background, log $(CI_LOG)"; \
-	{ $(MAKE) --no-print-directory model units verify > $(CI_LOG) 2>&1; echo $$? > $(CI_LOG).rc; } & \
+	{ $(MAKE) --no-print-directory model units verify eco1-bench > $(CI_LOG) 2>&1; echo $$? > $(CI_LOG).rc; } & \
 	$(MAKE) --no-print-directory place-global CI_PLACE=quick && \
 		$(MAKE) --no-print-directory -j6 --output-sync=target ci-flow early scan-sim reset-sim CI_PLACE=quick; flow=$$?; \
 	wait; cat $(CI_LOG); verify=$$(cat $(CI_LOG).rc 2>/dev/null || echo 1); \
@@ -394,7 +394,8 @@ HANDOFF = $(FLOW_BUILD)/handoff
 HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
 HANDOFF_ODB ?= $(ROUTED_ODB)
 HANDOFF_GDS ?= $(HANDOFF_ODB:.odb=.gds)
-HANDOFF_SPEF ?= $(FLOW_BUILD)/signoff_parasitics/parasitics
+PARASITICS_OUT ?= $(FLOW_BUILD)/signoff_parasitics
+HANDOFF_SPEF ?= $(PARASITICS_OUT)/parasitics
 VIEW_CORNERS = SS:WC TT:TC FF:BC
 
 .PHONY: pin-map
@@ -408,8 +409,8 @@ pin-map: views/atka_enc.lef
 # Sign-off's own extraction, run alone, because the whole sign-off run
 # compares the committed views with these and empties its folder first. It
 # reads the database that the configuration names, the routed one.
-$(FLOW_BUILD)/signoff_parasitics/parasitics/SS.spef: $(HANDOFF_ODB)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(FLOW_BUILD)/signoff_parasitics
+$(PARASITICS_OUT)/parasitics/SS.spef: $(HANDOFF_ODB)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(PARASITICS_OUT)
 	@for corner in SS TT FF; do \
 		test -s $(@D)/$$corner.spef || { echo "handoff: sign-off wrote no $$corner parasitics"; exit 1; }; \
 	done
@@ -516,9 +517,18 @@ ECO1_SRC = build/eco1/src
 ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
 ECO1_COPIED = rtl tb model tests design.json
 
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-bench eco1-verify
 
 eco1-src: $(ECO1_SRC)/design.json
+
+# The ECO configuration's bench on the patched copy
+ECO1_CONFIG = signoff/atka_enc_eco1.toml
+eco1-bench: $(ECO1_SRC)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/eco1/signoff_bench
+
+# Bench, coverage and mutants of the patched design
+eco1-verify: $(ECO1_SRC)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/eco1/signoff_verify
 
 $(ECO1_SRC)/design.json: $(ECO1_PATCHES) $(wildcard eco/eco1/*.sh) design.json $(RTL_FILES) \
 		$(wildcard tb/*) $(wildcard model/*.py) $(shell find tests -type f 2>/dev/null) eco/eco1_design.py

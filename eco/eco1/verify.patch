@@ -111,8 +111,8 @@ diff -ruN a/model/atka_model.py b/model/atka_model.py
              "L0_bits": len(lane_bits[0]),
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py	2026-12-25 19:57:01.157399025 +0000
-+++ b/model/test_model.py	2026-12-25 19:57:34.997016241 +0000
-@@ -452,6 +452,59 @@
++++ b/model/test_model.py	2026-12-25 20:53:48.474893853 +0000
+@@ -452,6 +452,56 @@
          carry = result["carry"]
  
  
@@ -132,13 +132,10 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    for budget in (5001, 5000, 3, 2):
 +        half = budget // 2
 +        for excess in (1, 0, -1):
-+            charge = budget - half - excess
-+            if charge < m.HEADER_BITS + m.PADDING_BITS:
-+                charge += 1000
-+                carry = 1000
-+            else:
-+                carry = 0
-+            result = m.decide([charge - 190], [100], budget, carry, True)
++            # Small budgets take a carry, since every charge includes the header and padding
++            carry = 1000 if budget < 1000 else 0
++            charge = budget + carry - half - excess
++            result = m.decide([charge - m.HEADER_BITS - m.PADDING_BITS], [100], budget, carry, True)
 +            assert result["charge"] == charge
 +            assert result["carry"] == min(half + excess, half), (budget, excess, result)
 +
@@ -159,7 +156,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +        budget = rng.randrange(2000, 12000)
 +        carry = budget
 +        for slice_number in range(50):
-+            if slice_number > 1:
++            if slice_number > 0:
 +                assert budget + carry <= budget + budget // 2
 +            cheapest = rng.randrange(100, budget - 190)
 +            totals = sorted((rng.randrange(cheapest, 3 * budget) for _ in range(5)), reverse=True)
@@ -172,7 +169,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  # Registers
  
  def test_registers():
-@@ -479,7 +532,18 @@
+@@ -479,7 +529,18 @@
      assert encoder.write(m.BUDGET, 0xFFFF_1234, strb=0x1) == "OKAY"
      assert encoder.read(m.BUDGET)[0] == 0x2034
      assert encoder.write(m.BUDGET, 0xFFFF_FFFF) == "OKAY"
@@ -192,7 +189,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      assert encoder.write(m.WGREEN_BASE + 8, 0x44332211, strb=0x5) == "OKAY"
      assert encoder.read(m.WGREEN_BASE + 8)[0] == 0x10331011
      assert encoder.green[8:12] == [0x11, 0x10, 0x33, 0x10]
-@@ -508,9 +572,10 @@
+@@ -508,9 +569,10 @@
      assert encoder.read(m.LADDER_BASE)[0] == 7
  
      # Reset restores every register
@@ -204,7 +201,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      assert encoder.read(m.WGREEN_BASE + 8)[0] == 0x10101010
  
      # N at both ends of its range
-@@ -754,6 +819,51 @@
+@@ -754,6 +816,51 @@
      assert encoder.read(m.STATUS)[0] & m.ALL_ZERO_BIT
  
  
@@ -256,7 +253,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  def test_decision_branches_in_slices():
      smooth_beats = m.slice_beats(gradient_rows(8))
      branches = set()
-@@ -813,10 +923,12 @@
+@@ -813,10 +920,12 @@
      test_decide_ladders,
      test_decide_branches,
      test_carry_rule,
@@ -544,7 +541,7 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
          run_resets(test_name == "reset_core" ? RESET_CORE : test_name == "reset_axi" ? RESET_AXI : RESET_BOTH);
 diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
 --- a/tests/cases/gen_cases.py	2026-12-25 19:57:01.159570733 +0000
-+++ b/tests/cases/gen_cases.py	2026-12-25 20:31:32.193661436 +0000
++++ b/tests/cases/gen_cases.py	2026-12-25 21:13:45.758468305 +0000
 @@ -21,6 +21,7 @@
  WRITE = 1
  READ = 2
@@ -807,7 +804,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
 +
 +    # At reset values the first slice starts from a carry of 0
 +    ladder = case.encoder.ladder
-+    kept = HALF_BUDGET_NEXT // 2
++    kept = HALF_BUDGET_CUT // 2
 +    beats = take_picture(case, busy, lambda record: choice_at(record, 8192, 0, False, ladder)
 +                         != choice_at(record, 8192, kept, False, ladder),
 +                         what="a choice that shows the carry restart")

@@ -564,19 +564,18 @@ ECO1_LIBERTY = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,RVT LVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)))
 ECO1_STAGE_FILES = flow/eco1/dump_netlist.tcl flow/eco1/dump_nets.tcl flow/eco1/cones.py \
 	flow/eco1/apply.tcl flow/eco1/hold_nets.py flow/eco1/route.tcl flow/eco1/splice.py flow/eco1/finish.tcl
-# Nets with a wire on M1 to M3 this close to a new cell (um) stay free to move
+# Nets with a wire on M1 to M3 this close to a new cell (um) stay free to
+# move, and the router's copy keeps this much around the touched nets' pins
 ECO1_FREE_MARGIN = 1.0
+ECO1_WINDOW = 10
 ECO1_RUN = $(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" run ATKA_ECO1_WORK=$(ECO1_WORK)
 
 .PHONY: eco1
 
 eco1: $(ECO1_RESULTS)/6_final.gds
 
-$(ECO1_SYNTH_ODB): $(ECO1_SRC)/design.json
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO1_BUILD) ATKA_DESIGN=$(CURDIR)/$(ECO1_SRC)/design_flow.json
-
-$(STAMPS)/eco1.sum: $(ECO_RESULTS)/6_final.gds $(ECO1_SYNTH_ODB) FORCE
-	@flow/checksum $@ "$(PLACE_DONT_USE) $(ECO1_FREE_MARGIN)" $(STAMPS)/eco.sum $(ECO1_BUILD)/stamps/synth.sum $(ECO1_STAGE_FILES)
+$(STAMPS)/eco1.sum: $(ECO_RESULTS)/6_final.gds eco1-synth FORCE
+	@flow/checksum $@ "$(PLACE_DONT_USE) $(ECO1_FREE_MARGIN) $(ECO1_WINDOW)" $(STAMPS)/eco.sum $(ECO1_BUILD)/stamps/synth.sum $(ECO1_STAGE_FILES)
 
 # The patch is the patched netlist's cone of every register whose next state
 # changed, and the new cells go in with every other cell locked. Only the
@@ -597,7 +596,7 @@ $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/apply.tcl RUN_LOG_NAME_STEM=eco1_apply \
 		ATKA_ECO1_INPUT=6_base ATKA_ECO1_PATCH=$(ECO1_WORK)/patch.txt ATKA_ECO1_CHAINS=$(RESULTS)/scan_chains.txt
 	openroad -python -no_splash -exit flow/eco1/hold_nets.py $(ECO1_RESULTS)/5_1_eco1_edit.odb \
-		$(ECO1_WORK)/touched_nets.txt $(ECO1_WORK)/cells_added.txt $(ECO1_FREE_MARGIN) \
+		$(ECO1_WORK)/touched_nets.txt $(ECO1_WORK)/cells_added.txt $(ECO1_FREE_MARGIN) $(ECO1_WINDOW) \
 		$(ECO1_WORK)/held.def $(ECO1_WORK)/near_nets.txt
 	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=eco1_route \
 		ATKA_ECO1_HELD_DEF=$(ECO1_WORK)/held.def ATKA_ECO1_ROUTED_DEF=$(ECO1_WORK)/routed.def

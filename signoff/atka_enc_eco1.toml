@@ -57,3 +57,8 @@ plusargs = ["+test=single", "+test=decision"]
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The ECO changes release 1.0's final database in place
+[frozen]
+start = "build/orfs/results/asap7/atka_enc/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

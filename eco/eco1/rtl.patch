@@ -1,6 +1,6 @@
 diff -ruN a/rtl/atka_budget_ctrl.sv b/rtl/atka_budget_ctrl.sv
---- a/rtl/atka_budget_ctrl.sv	2026-12-25 19:50:33.032139446 +0000
-+++ b/rtl/atka_budget_ctrl.sv	2026-12-25 19:50:33.296151290 +0000
+--- a/rtl/atka_budget_ctrl.sv	2026-12-25 21:55:39.641265260 +0000
++++ b/rtl/atka_budget_ctrl.sv	2026-12-25 21:55:39.898687656 +0000
 @@ -11,6 +11,7 @@
      input  logic            last_coef,
      input  logic [8*N-1:0]  cfg_ladder,
@@ -14,8 +14,8 @@ diff -ruN a/rtl/atka_budget_ctrl.sv b/rtl/atka_budget_ctrl.sv
  
      logic [14:0]     budget_held;
 +    logic            half_carry_held;
-+    logic [14:0]     limit;
-+    logic            over_half;
++    logic [14:0]     carry_update;
++    logic [14:0]     carry_limited;
      logic [15:0]     funds_carry;
      logic [14:0]     space_carry;
      logic [14:0]     space_fresh;
@@ -35,32 +35,59 @@ diff -ruN a/rtl/atka_budget_ctrl.sv b/rtl/atka_budget_ctrl.sv
          end
      end
  
-@@ -234,15 +240,19 @@
-         select_index <= choice_index;
-     end
+@@ -253,9 +259,24 @@
+     // Number the slice within its frame
+     assign slice_number = select_sof ? 16'd0 : next_slice;
  
--    // Update the carry, limited to zero and one budget
-+    // Update the carry, limited to zero and one budget, or to zero and half a
-+    // budget (rounded down) with the half-carry limit. The remainder exceeds
-+    // floor(budget / 2) exactly when carry + ceil(budget / 2) exceeds the charge.
-     assign funds = select_sof ? 16'(budget_held) : funds_carry;
-     assign carry_in = select_sof ? 15'd0 : carry;
-     assign remain = 17'(funds) - select_charge;
-     assign over = 17'(carry_in) > select_charge;
-+    assign over_half = 17'(carry_in) + 17'(budget_held[14:1]) + 17'(budget_held[0]) > select_charge;
-+    assign limit = half_carry_held ? {1'b0, budget_held[14:1]} : budget_held;
- 
-     always_comb begin
--        if (over) begin
--            carry_next = budget_held;
-+        if (half_carry_held ? over_half : over) begin
-+            carry_next = limit;
-         end else if (remain[16]) begin
-             carry_next = 15'd0;
++    // Limit a decision's carry to half a budget with the half-carry limit. The
++    // limit follows the carry's next state, reset and hold included, so that
++    // the limiter stands apart from the carry arithmetic.
++    assign carry_update = !rst_n ? 15'd0 : (select_valid ? carry_next : carry);
++
++    atka_carry_limit u_carry_limit (
++        .update  (carry_update),
++        .limit   ({1'b0, budget_held[14:1]}),
++        .enable  (half_carry_held && select_valid),
++        .limited (carry_limited)
++    );
++
++    always_ff @(posedge clk) begin
++        carry <= carry_limited;
++    end
++
+     always_ff @(posedge clk) begin
+         if (!rst_n) begin
+-            carry <= 15'd0;
+             next_slice <= 16'd0;
+             decision_valid <= 1'b0;
+             decision_index <= 3'd0;
+@@ -263,7 +284,6 @@
          end else begin
+             decision_valid <= select_valid;
+             if (select_valid) begin
+-                carry <= carry_next;
+                 next_slice <= slice_number + 16'd1;
+                 decision_index <= select_index;
+                 decision_all_zero <= select_all_zero;
+diff -ruN a/rtl/atka_carry_limit.sv b/rtl/atka_carry_limit.sv
+--- a/rtl/atka_carry_limit.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/atka_carry_limit.sv	2026-12-25 21:55:39.898943002 +0000
+@@ -0,0 +1,12 @@
++// Carry limit
++
++module atka_carry_limit (
++    input  logic [14:0] update,
++    input  logic [14:0] limit,
++    input  logic        enable,
++    output logic [14:0] limited
++);
++
++    assign limited = enable && update > limit ? limit : update;
++
++endmodule
 diff -ruN a/rtl/atka_enc.sv b/rtl/atka_enc.sv
---- a/rtl/atka_enc.sv	2026-12-25 19:50:33.032611146 +0000
-+++ b/rtl/atka_enc.sv	2026-12-25 19:50:33.295815218 +0000
+--- a/rtl/atka_enc.sv	2026-12-25 21:55:39.641720010 +0000
++++ b/rtl/atka_enc.sv	2026-12-25 21:55:39.653517521 +0000
 @@ -59,6 +59,7 @@
    // Configuration and status
    logic                cfg_enable;
@@ -86,8 +113,8 @@ diff -ruN a/rtl/atka_enc.sv b/rtl/atka_enc.sv
      .cfg_wgreen        (cfg_wgreen),
      .cfg_wcolour       (cfg_wcolour),
 diff -ruN a/rtl/atka_regfile.sv b/rtl/atka_regfile.sv
---- a/rtl/atka_regfile.sv	2026-12-25 19:50:33.032947444 +0000
-+++ b/rtl/atka_regfile.sv	2026-12-25 19:50:33.295307670 +0000
+--- a/rtl/atka_regfile.sv	2026-12-25 21:55:39.642002005 +0000
++++ b/rtl/atka_regfile.sv	2026-12-25 21:55:39.653713425 +0000
 @@ -18,6 +18,7 @@
  
    output logic           cfg_enable,
@@ -121,3 +148,13 @@ diff -ruN a/rtl/atka_regfile.sv b/rtl/atka_regfile.sv
        CARRY: read_word[14:0] = carry;
        NCAND: read_word[3:0] = 4'(N);
        LATENCY: read_word[7:0] = latency;
+--- a/design.json
++++ b/design.json
+@@ -11,6 +11,7 @@
+     "rtl/atka_coef_buffer.sv",
+     "rtl/atka_rate_candidate.sv",
+     "rtl/atka_rate_estimator.sv",
++    "rtl/atka_carry_limit.sv",
+     "rtl/atka_budget_ctrl.sv",
+     "rtl/atka_coder.sv",
+     "rtl/atka_packer.sv",

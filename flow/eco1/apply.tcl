@@ -388,7 +388,10 @@ foreach flop $new_flops {
     $chain $previous_name [expr {$best_cost / double($dbu)}]]
 }
 
-# Legalise the new cells alone: every other placed cell is locked
+# Legalise the new cells alone: every other placed cell is locked. A site
+# of padding on each side of a new cell leaves its pins room to be reached,
+# since the wires above the old cells stay where they are.
+set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
@@ -426,7 +429,7 @@ foreach name [lsort [dict keys $touched]] {
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-set endpoints [get_pins [lmap name [dict keys $registers] {string cat $name /D}]]
+set endpoints [get_pins [lmap name [dict keys $registers] {string cat [regsub -all {[][\\]} $name {\\&}] /D}]]
 report_checks -path_delay max -to $endpoints -group_path_count 3 -digits 1
 report_checks -path_delay min -to $endpoints -group_path_count 3 -digits 1
 

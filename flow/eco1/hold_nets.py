@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Routing copy of the edited ECO database, with every held wire fixed.
 
-Usage: openroad -python hold_nets.py EDITED_ODB TOUCHED_NETS NEW_CELLS MARGIN_UM OUT_DEF NEAR_NETS
+Usage: openroad -python hold_nets.py EDITED_ODB TOUCHED_NETS NEW_CELLS MARGIN_UM WINDOW_UM OUT_DEF NEAR_NETS
 
 The detailed router rips up and reroutes neighbours of the nets that it
 routes, and on a routed database it runs every pass over the whole die. Here
@@ -10,7 +10,12 @@ into special shapes, so that the router sees only the touched nets as its
 own and treats everything else as fixed. A net with a wire on M1 to M3 within
 MARGIN_UM of a new cell stays an ordinary net with its wire: held, the new
 cells' pins had no way out on M2 (eco1-1). The router may then move it, and
-flow/eco1/splice.py takes its new wire only if it changed. The copy is
+flow/eco1/splice.py takes its new wire only if it changed.
+
+The router's passes and its pin access run over every cell of the die, so
+the copy keeps only a window around the touched nets' pins, widened by
+WINDOW_UM: cells and fixed shapes wholly outside it are dropped, and
+obstructions on every routing layer keep the new wires inside it. The copy is
 written as DEF for a session of its own (flow/eco1/route.tcl); the edited
 database is not changed.
 """
@@ -21,12 +26,36 @@ import odb
 
 
 def main():
-    edited, touched_path, cells_path, margin_um, out_def, near_path = sys.argv[1:7]
+    edited, touched_path, cells_path, margin_um, window_um, out_def, near_path = sys.argv[1:8]
     database = odb.dbDatabase.create()
     odb.read_db(database, edited)
     block = database.getChip().getBlock()
     with open(touched_path) as handle:
         touched = {line.rstrip("\n") for line in handle if line.strip()}
+
+    # Find the window around the touched nets' pins
+    dbu = block.getDbUnitsPerMicron()
+    boxes = []
+    for name in touched:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"hold_nets: no net {name}")
+        boxes += [iterm.getInst().getBBox() for iterm in net.getITerms()]
+        boxes += [bterm.getBBox() for bterm in net.getBTerms()]
+    die = block.getDieArea()
+    widen = int(float(window_um) * dbu)
+    window = (max(die.xMin(), min(box.xMin() for box in boxes) - widen),
+              max(die.yMin(), min(box.yMin() for box in boxes) - widen),
+              min(die.xMax(), max(box.xMax() for box in boxes) + widen),
+              min(die.yMax(), max(box.yMax() for box in boxes) + widen))
+
+    def inside(box):
+        return (box.xMin() >= window[0] and box.yMin() >= window[1]
+                and box.xMax() <= window[2] and box.yMax() <= window[3])
+
+    def outside(box):
+        return (box.xMax() <= window[0] or box.yMax() <= window[1]
+                or box.xMin() >= window[2] or box.yMin() >= window[3])
 
     # Index the new cells by row, widened by the margin
     margin = int(float(margin_um) * block.getDbUnitsPerMicron())
@@ -70,7 +99,9 @@ def main():
                 if any(near(shape, name) for name in layers):
                     found = True
                     break
-        if found:
+        pins = [iterm.getInst().getBBox() for iterm in net.getITerms()]
+        pins += [bterm.getBBox() for bterm in net.getBTerms()]
+        if found and all(inside(box) for box in pins):
             near_nets.append(net.getName())
     near_set = set(near_nets)
     with open(near_path, "w") as handle:
@@ -104,6 +135,35 @@ def main():
         for iterm in net.getITerms():
             iterm.setSpecial()
         held += 1
+
+    # Drop what lies wholly outside the window and fence the window in
+    dropped_cells = 0
+    for inst in list(block.getInsts()):
+        if outside(inst.getBBox()):
+            odb.dbInst.destroy(inst)
+            dropped_cells += 1
+    dropped_shapes = 0
+    for net in block.getNets():
+        if not net.isSpecial():
+            continue
+        for special in net.getSWires():
+            for box in list(special.getWires()):
+                if outside(box):
+                    odb.dbSBox.destroy(box)
+                    dropped_shapes += 1
+    fences = [(die.xMin(), die.yMin(), window[0], die.yMax()),
+              (window[2], die.yMin(), die.xMax(), die.yMax()),
+              (window[0], die.yMin(), window[2], window[1]),
+              (window[0], window[3], window[2], die.yMax())]
+    for layer in database.getTech().getLayers():
+        if layer.getType() != "ROUTING":
+            continue
+        for x0, y0, x1, y1 in fences:
+            if x1 > x0 and y1 > y0:
+                odb.dbObstruction.create(block, layer, x0, y0, x1, y1)
+    print(f"hold_nets: window ({window[0] / dbu:.1f}, {window[1] / dbu:.1f}) to "
+          f"({window[2] / dbu:.1f}, {window[3] / dbu:.1f}) um; {dropped_cells} cells and "
+          f"{dropped_shapes} fixed shapes outside it dropped")
 
     # Check that every touched net is open
     for name in touched:

@@ -568,6 +568,11 @@ ECO1_STAGE_FILES = flow/eco1/dump_netlist.tcl flow/eco1/dump_nets.tcl flow/eco1/
 # move, and the router's copy keeps this much around the touched nets' pins
 ECO1_FREE_MARGIN = 1.0
 ECO1_WINDOW = 10
+
+# Hold slack that each changed register reaches before routing (ps), on 1.0's
+# parasitics with the new nets unloaded, and the delay cell that adds to it
+ECO1_HOLD_TARGET = 15
+ECO1_HOLD_BUFFER = HB4xp67_ASAP7_75t_R
 ECO1_RUN = $(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" run ATKA_ECO1_WORK=$(ECO1_WORK)
 
 .PHONY: eco1
@@ -575,7 +580,7 @@ ECO1_RUN = $(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" run ATKA
 eco1: $(ECO1_RESULTS)/6_final.gds
 
 $(STAMPS)/eco1.sum: $(ECO_RESULTS)/6_final.gds eco1-synth FORCE
-	@flow/checksum $@ "$(PLACE_DONT_USE) $(ECO1_FREE_MARGIN) $(ECO1_WINDOW)" $(STAMPS)/eco.sum $(ECO1_BUILD)/stamps/synth.sum $(ECO1_STAGE_FILES)
+	@flow/checksum $@ "$(PLACE_DONT_USE) $(ECO1_FREE_MARGIN) $(ECO1_WINDOW) $(ECO1_HOLD_TARGET) $(ECO1_HOLD_BUFFER)" $(STAMPS)/eco.sum $(ECO1_BUILD)/stamps/synth.sum $(ECO1_STAGE_FILES)
 
 # The patch is the patched netlist's cone of every register whose next state
 # changed, and the new cells go in with every other cell locked. Only the
@@ -594,7 +599,9 @@ $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 	python3 flow/eco1/cones.py $(ECO1_WORK)/base_synth.txt $(ECO1_WORK)/eco1_synth.txt \
 		$(ECO1_WORK)/base_nets.txt $(ECO1_WORK)/patch.txt $(ECO1_LIBERTY)
 	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/apply.tcl RUN_LOG_NAME_STEM=eco1_apply \
-		ATKA_ECO1_INPUT=6_base ATKA_ECO1_PATCH=$(ECO1_WORK)/patch.txt ATKA_ECO1_CHAINS=$(RESULTS)/scan_chains.txt
+		ATKA_ECO1_INPUT=6_base ATKA_ECO1_PATCH=$(ECO1_WORK)/patch.txt ATKA_ECO1_CHAINS=$(RESULTS)/scan_chains.txt \
+		ATKA_ECO1_SPEF=$(ECO_RESULTS)/6_final.spef ATKA_ECO1_HOLD_TARGET=$(ECO1_HOLD_TARGET) \
+		ATKA_ECO1_HOLD_BUFFER=$(ECO1_HOLD_BUFFER)
 	openroad -python -no_splash -exit flow/eco1/hold_nets.py $(ECO1_RESULTS)/5_1_eco1_edit.odb \
 		$(ECO1_WORK)/touched_nets.txt $(ECO1_WORK)/cells_added.txt $(ECO1_FREE_MARGIN) $(ECO1_WINDOW) \
 		$(ECO1_WORK)/held.def $(ECO1_WORK)/near_nets.txt

@@ -388,6 +388,39 @@ foreach flop $new_flops {
     $chain $previous_name [expr {$best_cost / double($dbu)}]]
 }
 
+# Time the edit on release 1.0's extracted parasitics. The new nets have
+# none yet, which leaves their delay short: pessimistic for hold.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ATKA_ECO1_SPEF)
+}
+
+# Delay each changed register's data pin until its hold slack reaches the
+# target, as the flow's hold repair did for the registers beside it
+set hold_target [expr {$::env(ATKA_ECO1_HOLD_TARGET) * 1e-12}]
+set hold_count 0
+foreach name [dict keys $registers] {
+  set pin [get_pins $name/D]
+  for {set round 0} {$round < 4} {incr round} {
+    set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    if {$path eq "" || [$path slack] >= $hold_target} {
+      break
+    }
+    set inst [find_inst $name]
+    lassign [inst_centre $inst] x y
+    incr hold_count
+    set buffer [insert_buffer -buffer_cell $::env(ATKA_ECO1_HOLD_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins [list $pin] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco1_hold_$hold_count -net_name eco1_hold_net_$hold_count]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    lappend new_insts $buffer_inst
+    dict set estimate [$buffer_inst getName] [list $x $y]
+    puts [format "Hold: %s at %.1f ps, buffer %s added" $name [expr {[$path slack] * 1e12}] [$buffer_inst getName]]
+    touch [[$buffer_inst findITerm A] getNet]
+    touch [[$buffer_inst findITerm Y] getNet]
+  }
+}
+puts "Hold: $hold_count buffers added"
+
 # Legalise the new cells alone: every other placed cell is locked. A site
 # of padding on each side of a new cell leaves its pins room to be reached,
 # since the wires above the old cells stay where they are.
@@ -425,11 +458,13 @@ foreach name [lsort [dict keys $touched]] {
   lappend touched_nets $name
 }
 
-# Report timing on the placed estimate of the new wires
-estimate_parasitics -placement
+# Report timing on release 1.0's parasitics
 report_worst_slack -max
 report_worst_slack -min
-set endpoints [get_pins [lmap name [dict keys $registers] {string cat [regsub -all {[][\\]} $name {\\&}] /D}]]
+set endpoints {}
+foreach name [dict keys $registers] {
+  lappend endpoints {*}[get_pins $name/D]
+}
 report_checks -path_delay max -to $endpoints -group_path_count 3 -digits 1
 report_checks -path_delay min -to $endpoints -group_path_count 3 -digits 1
 

@@ -345,10 +345,12 @@ check-layout: $(ROUTED_ODB)
 
 # Zero global-route overflow, then a copy of the log with overflow that
 # must fail
+OVERFLOW_LOG ?= $(LOGS)/5_1_grt.log
+
 check-overflow: $(RESULTS)/5_1_grt.odb
 	@mkdir -p $(SCRATCH)
-	python3 scripts/check_overflow.py --log $(LOGS)/5_1_grt.log --reports $(REPORTS)
-	@sed -E '/^(M3|Total) /s/[0-9]+ *$$/7/' $(LOGS)/5_1_grt.log > $(SCRATCH)/5_1_grt_overflow.log
+	python3 scripts/check_overflow.py --log $(OVERFLOW_LOG) --reports $(REPORTS)
+	@sed -E '/^(M3|Total) /s/[0-9]+ *$$/7/' $(OVERFLOW_LOG) > $(SCRATCH)/5_1_grt_overflow.log
 	@if python3 scripts/check_overflow.py --log $(SCRATCH)/5_1_grt_overflow.log --reports $(REPORTS); then \
 		echo "FAIL: the overflow check passed a log with overflow"; exit 1; \
 	else \
@@ -374,13 +376,13 @@ picture: $(ROUTED_ODB)
 # Whole sign-off, from a clean checkout to GDS
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
 
-# The flow to GDS, the hand-off views from sign-off's own extraction (the
-# rebuilt check compares views/ with them), the command in every mode and
-# corner, then the project's own checks. Misses that stand in signoff/pending
-# leave the verdict OPEN.
-signoff: $(ECO_RESULTS)/6_final.gds
+# Release 1.0: the flow to GDS, the hand-off views from sign-off's own
+# extraction (the rebuilt check compares views/ with them), the command in
+# every mode and corner, then the project's own checks. Misses that stand in
+# signoff/pending leave the verdict OPEN.
+signoff-1.0: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff; views=$$?; \
 	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
 	$(MAKE) --no-print-directory layout-checks scan-sim reset-sim check-views SIM_ODB=$(ECO_RESULTS)/6_final.odb \
@@ -613,3 +615,47 @@ $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 	cp $(ECO1_RESULTS)/5_1_eco1_edit.sdc $(ECO1_RESULTS)/5_2_eco1_route.sdc
 	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/finish.tcl RUN_LOG_NAME_STEM=eco1_finish ATKA_ECO1_INPUT=5_2_eco1_route
 	$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" do-6_report do-gds
+
+# ---------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ---------------------------------------------------------------------------
+
+ECO1_OUT = $(FLOW_BUILD)/eco1
+ECO1_VIEW_VARS = HANDOFF=$(ECO1_OUT)/handoff HANDOFF_WORK=$(ECO1_OUT)/handoff_work \
+	HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb PARASITICS_OUT=$(ECO1_OUT)/signoff_parasitics \
+	SIGNOFF_CONFIG=$(ECO1_CONFIG) SCRATCH=$(ECO1_OUT)/flow_scratch
+ECO1_CHECK_VARS = ROUTED_ODB=$(ECO1_RESULTS)/6_final.odb ROUTED_SPEF=$(ECO1_OUT)/signoff_parasitics/parasitics \
+	SIM_ODB=$(ECO1_RESULTS)/6_final.odb SIM_WORK=$(ECO1_OUT)/simulation SCRATCH=$(ECO1_OUT)/flow_scratch
+
+.PHONY: handoff-eco1 check-views-eco1 checks-eco1
+
+handoff-eco1: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff $(ECO1_VIEW_VARS)
+
+check-views-eco1: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-views $(ECO1_VIEW_VARS) VIEWS=$(ECO1_OUT)/handoff
+
+# Layout, scan shift and four-state reset on the ECO's database; the overflow
+# check reads release 1.0's global route and the ECO's own
+checks-eco1: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-layout scan-sim reset-sim check-overflow $(ECO1_CHECK_VARS)
+	$(MAKE) --no-print-directory check-overflow $(ECO1_CHECK_VARS) \
+		OVERFLOW_LOG=$(ORFS_WORK)/logs/asap7/atka_enc/eco1/eco1_route.log
+
+# Release 1.1: the flow to release 1.0's final database, the ECO stage, then
+# the steps that only read the ECO's database side by side. The layout,
+# scan and reset checks start at once; the views follow sign-off's own
+# extraction, and the command, the views' read-back and the tree balance run
+# together once the views are written. Release 1.0's own sign-off is the
+# target signoff-1.0 on the same build.
+signoff: $(ECO1_RESULTS)/6_final.gds
+	@mkdir -p $(ECO1_OUT)
+	{ $(MAKE) --no-print-directory checks-eco1 > $(ECO1_OUT)/checks.log 2>&1; echo $$? > $(ECO1_OUT)/checks.rc; } & \
+	$(MAKE) --no-print-directory handoff-eco1; views=$$?; \
+	{ $(MAKE) --no-print-directory check-views-eco1 > $(ECO1_OUT)/check_views.log 2>&1; echo $$? > $(ECO1_OUT)/check_views.rc; } & \
+	{ $(MAKE) --no-print-directory clock-skew $(ECO1_CHECK_VARS) > $(ECO1_OUT)/clock_skew.log 2>&1; echo $$? > $(ECO1_OUT)/clock_skew.rc; } & \
+	signoff run $(ECO1_CONFIG); verdict=$$?; wait; \
+	for step in checks check_views clock_skew; do \
+		echo "== $$step"; cat $(ECO1_OUT)/$$step.log; \
+		rc=$$(cat $(ECO1_OUT)/$$step.rc 2>/dev/null || echo 1); echo "$$step exit $$rc"; [ $$rc -eq 0 ] || verdict=1; \
+	done; [ $$views -eq 0 ] || exit 1; exit $$verdict

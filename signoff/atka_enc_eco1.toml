@@ -62,3 +62,26 @@ workload = "test=workload"
 [frozen]
 start = "build/orfs/results/asap7/atka_enc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# Twice the ECO's own estimate, written in runs/eco1-1.rst before its first run
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_removed"
+max = 382
+
+[[goal]]
+figure = "nets_rerouted"
+max = 722
+
+# Release 1.1's hand-off views, written by make handoff-eco1 from sign-off's
+# own parasitics of the ECO's database
+[[rebuilt]]
+committed = "views/1.1/*.lib"
+built = "build/eco1/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/atka_enc.lef"
+built = "build/eco1/handoff/atka_enc.lef"

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/atka_budget_ctrl.sv b/rtl/atka_budget_ctrl.sv
 --- a/rtl/atka_budget_ctrl.sv	2026-12-25 21:55:39.641265260 +0000
-+++ b/rtl/atka_budget_ctrl.sv	2026-12-25 22:28:59.684047277 +0000
++++ b/rtl/atka_budget_ctrl.sv	2026-12-25 22:40:37.243256371 +0000
 @@ -11,6 +11,7 @@
      input  logic            last_coef,
      input  logic [8*N-1:0]  cfg_ladder,
@@ -35,23 +35,21 @@ diff -ruN a/rtl/atka_budget_ctrl.sv b/rtl/atka_budget_ctrl.sv
          end
      end
  
-@@ -253,9 +259,27 @@
+@@ -253,9 +259,25 @@
      // Number the slice within its frame
      assign slice_number = select_sof ? 16'd0 : next_slice;
  
 +    // Limit a decision's carry to half a budget with the half-carry limit. The
-+    // limiter takes the carry's next state, reset and hold included, and
-+    // decides from the registers alone, so that it adds one step to the
-+    // carry arithmetic and stands apart from it.
++    // limiter takes the carry's next state, reset and hold included, and the
++    // remainder, so that it stands apart from the carry arithmetic.
 +    assign carry_update = !rst_n ? 15'd0 : (select_valid ? carry_next : carry);
 +
 +    atka_carry_limit u_carry_limit (
-+        .update   (carry_update),
-+        .carry_in (carry_in),
-+        .budget   (budget_held),
-+        .charge   (select_charge),
-+        .enable   (half_carry_held && select_valid && rst_n),
-+        .limited  (carry_limited)
++        .update  (carry_update),
++        .remain  (remain),
++        .budget  (budget_held),
++        .enable  (half_carry_held && select_valid && rst_n),
++        .limited (carry_limited)
 +    );
 +
 +    always_ff @(posedge clk) begin
@@ -64,7 +62,7 @@ diff -ruN a/rtl/atka_budget_ctrl.sv b/rtl/atka_budget_ctrl.sv
              next_slice <= 16'd0;
              decision_valid <= 1'b0;
              decision_index <= 3'd0;
-@@ -263,7 +287,6 @@
+@@ -263,7 +285,6 @@
          end else begin
              decision_valid <= select_valid;
              if (select_valid) begin
@@ -74,30 +72,28 @@ diff -ruN a/rtl/atka_budget_ctrl.sv b/rtl/atka_budget_ctrl.sv
                  decision_all_zero <= select_all_zero;
 diff -ruN a/rtl/atka_carry_limit.sv b/rtl/atka_carry_limit.sv
 --- a/rtl/atka_carry_limit.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/atka_carry_limit.sv	2026-12-25 22:28:59.684309719 +0000
-@@ -0,0 +1,19 @@
++++ b/rtl/atka_carry_limit.sv	2026-12-25 22:40:37.243496038 +0000
+@@ -0,0 +1,17 @@
 +// Carry limit
 +
 +module atka_carry_limit (
 +    input  logic [14:0] update,
-+    input  logic [14:0] carry_in,
++    input  logic [16:0] remain,
 +    input  logic [14:0] budget,
-+    input  logic [16:0] charge,
 +    input  logic        enable,
 +    output logic [14:0] limited
 +);
 +
 +    logic exceed;
 +
-+    // The remainder budget + carry - charge exceeds floor(budget / 2) exactly
-+    // when carry + ceil(budget / 2) exceeds the charge
-+    assign exceed = enable && 17'(carry_in) + 17'(budget[14:1]) + 17'(budget[0]) > charge;
++    // Take half the budget, rounded down, where the remainder exceeds it
++    assign exceed = enable && !remain[16] && remain[15:0] > 16'(budget[14:1]);
 +    assign limited = exceed ? {1'b0, budget[14:1]} : update;
 +
 +endmodule
 diff -ruN a/rtl/atka_enc.sv b/rtl/atka_enc.sv
 --- a/rtl/atka_enc.sv	2026-12-25 21:55:39.641720010 +0000
-+++ b/rtl/atka_enc.sv	2026-12-25 22:28:59.451245078 +0000
++++ b/rtl/atka_enc.sv	2026-12-25 22:40:37.006920888 +0000
 @@ -59,6 +59,7 @@
    // Configuration and status
    logic                cfg_enable;
@@ -124,7 +120,7 @@ diff -ruN a/rtl/atka_enc.sv b/rtl/atka_enc.sv
      .cfg_wcolour       (cfg_wcolour),
 diff -ruN a/rtl/atka_regfile.sv b/rtl/atka_regfile.sv
 --- a/rtl/atka_regfile.sv	2026-12-25 21:55:39.642002005 +0000
-+++ b/rtl/atka_regfile.sv	2026-12-25 22:28:59.451521219 +0000
++++ b/rtl/atka_regfile.sv	2026-12-25 22:40:37.007164776 +0000
 @@ -18,6 +18,7 @@
  
    output logic           cfg_enable,

@@ -8,8 +8,8 @@ routes, and on a routed database it runs every pass over the whole die. Here
 each net that the ECO did not touch becomes a special net, its wires turned
 into special shapes, so that the router sees only the touched nets as its
 own and treats everything else as fixed. A net with a wire on M1 to M3 within
-MARGIN_UM of a new cell stays an ordinary net with its wire: held, the new
-cells' pins had no way out on M2 (eco1-1). The router may then move it, and
+MARGIN_UM of a new cell stays an ordinary net with its wire, and a negative
+MARGIN_UM holds every such net. The router may then move it, and
 flow/eco1/splice.py takes its new wire only if it changed.
 
 The router's passes and its pin access run over every cell of the die, so
@@ -69,7 +69,7 @@ def main():
                 areas.setdefault(row, []).append(area)
 
     def near(shape, layer_name):
-        if layer_name not in ("M1", "M2", "M3", "V1", "V2"):
+        if margin < 0 or layer_name not in ("M1", "M2", "M3", "V1", "V2"):
             return False
         for row in range(shape.yMin() // row_height, shape.yMax() // row_height + 1):
             for x0, y0, x1, y1 in areas.get(row, ()):

@@ -13,6 +13,15 @@ here holds for the released package; its file list with sizes and sha256 sums is
 in the release record (`runs/release-1.0.rst`). Where a figure is still that of
 the earlier layout `route-1`, the text says so.
 
+Release 1.1 adds `HALF_CARRY` (`BUDGET` bit 15), which limits the carry that a
+decision leaves to half a budget, rounded down. Release 1.0 has no such field: bit
+15 reads as 0 there and ignores writes. Firmware written for 1.0 runs unchanged on
+1.1, since the field resets to 0, and with it at 0 the block behaves exactly as
+1.0 does. Release 1.1 keeps the ports, pins, outline and every other register of
+1.0. It is built as an ECO on 1.0's routed database and is not released yet: until
+the README names it under Releases, the package and every figure here are release
+1.0's.
+
 Views
 -----
 

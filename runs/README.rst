@@ -262,6 +262,18 @@ fakeram model's single typical view and are estimates.
      - 79,534
      - 11,539
      - `release-1.0.rst`
+   * - `eco1-1`
+     - this record's commit
+     - ECO 1 on `clean-2`'s final database: netlist edit and placement; routing of
+       the 261 touched nets did not converge (37 violations left at best)
+     - 0 (worst slack +0.25, before routing, 1.0's parasitics)
+     - 0
+     - not judged
+     - 0 (window of the touched nets)
+     - 37 (router, best attempt)
+     - 79,665
+     - 
+     - `eco1-1.rst`
 
 `runs/signoff.csv` is written by `signoff run signoff/atka_enc.toml --record`; the
 committed file is `signoff-5`'s, and later sign-off runs compare their main

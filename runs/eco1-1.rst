@@ -87,3 +87,74 @@ cells at 100:
    * - nets_rerouted
      - 361
      - 722
+
+Edit and placement
+------------------
+
+`flow/eco1/apply.tcl` on the kept form, 8 threads, 1 min 10 s:
+
+.. code-block:: text
+
+   ECO 1 patch: 18 registers, 146 cells
+   Removed 132905 filler cells
+   Swept 18 cells left without loads
+   Clocked u_budget_ctrl/half_carry_held$_SDFFE_PN0P_ from leaf clknet_leaf_71_clk_regs ..., 0.1 um away
+   Clocked u_regfile/cfg_half_carry$_SDFFE_PN0P_ from leaf clknet_leaf_137_clk_regs ..., 2.2 um away
+   Stitched u_budget_ctrl/half_carry_held$_SDFFE_PN0P_ into chain 6 after u_budget_ctrl/select_charge[3]$_SDFF_PN0_
+   Stitched u_regfile/cfg_half_carry$_SDFFE_PN0P_ into chain 5 after u_regfile/cfg_wcolour[11]$_SDFFE_PN0P_
+   Hold: u_regfile/cfg_half_carry$_SDFFE_PN0P_ at -1.3 ps, buffer eco1_hold_18464 added
+   Placed 149 new cells, at most 9.2 um from their estimates
+   worst slack max 0.25
+   ECO 1: 149 cells added, 18 removed, 261 nets to route
+
+Timing here is on release 1.0's extracted parasitics with the new nets unloaded.
+The worst setup is release 1.0's port path (+0.25 ps); the worst to a changed
+register is +67.9 ps at SS (`carry[7]`), and the worst hold to one +18.2 ps at FF
+after the delay cell. The worst hold over the whole block read -23.61 ps, on a
+path that this session did not trace; release 1.0's parasitics no longer fit the
+nets whose pins changed, so only extraction after routing can settle it.
+
+Routing
+-------
+
+The router works in a DEF copy of the edited database (flow/eco1/hold_nets.py,
+flow/eco1/route.tcl) in which every untouched net is a special net with fixed
+shapes, cut to a window of 10 um around the touched nets' pins (136 x 85 um;
+51,252 cells outside it dropped). Pin access takes about 2.5 minutes there against
+6 minutes over the whole die. The new wires are spliced back into the edited
+database (flow/eco1/splice.py); on a test block the spliced wires matched the
+routed ones exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt (261 touched nets)
+     - Nets left free
+     - Violations after passes 0, 1, 2 and the last seen
+   * - every other net held
+     - 0
+     - 1,145, 192, 143; 37 after pass 12
+   * - nets with wires on M1 to M3 within 1 um of a new cell free
+     - 2,004
+     - 1,756 after pass 0 (stopped)
+   * - nets with wires on M1, M2 or V1 over a new cell free
+     - 221
+     - 1,367, 238; 155 after pass 7
+   * - every other net held, the held nets of the first attempt's last
+       violations free
+     - 23
+     - see below
+
+The violations that stay with every net held are shorts and end-of-line spacing
+on M2 between a held wire and a new cell's pin or its first wire:
+
+.. code-block:: text
+
+   Short | srcs: net:net6052 net:u_budget_ctrl/eco1_net_budget_held_12 | (206.1850, 63.0180) - (206.2310, 63.0360) on Layer M2
+   Short | srcs: net:u_budget_ctrl/_0808_ net:u_budget_ctrl/u_carry_limit/eco1_net_022 | (198.3550, 63.0900) - (198.3920, 63.1080) on Layer M2
+   Short | srcs: net:write_data[14] net:read_address[0] | (143.1670, 10.9440) - (143.2670, 10.9620) on Layer M2
+
+A held M2 wire that crosses a new cell leaves its pins no way up, and nothing
+but freeing that wire can mend it. Freeing every net near the new cells instead
+lets the router move them all in its first pass, which made more violations than
+it mended in the passes seen.

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Routing copy of the edited ECO database, with every held wire fixed.
 
-Usage: openroad -python hold_nets.py EDITED_ODB TOUCHED_NETS NEW_CELLS MARGIN_UM WINDOW_UM OUT_DEF NEAR_NETS
+Usage: openroad -python hold_nets.py EDITED_ODB TOUCHED_NETS NEW_CELLS MARGIN_UM WINDOW_UM OUT_DEF NEAR_NETS [FREE_NETS]
 
 The detailed router rips up and reroutes neighbours of the nets that it
 routes, and on a routed database it runs every pass over the whole die. Here
 each net that the ECO did not touch becomes a special net, its wires turned
 into special shapes, so that the router sees only the touched nets as its
-own and treats everything else as fixed. A net with a wire on M1 to M3 within
+own and treats everything else as fixed. A net with a wire on M1 or M2 within
 MARGIN_UM of a new cell stays an ordinary net with its wire, and a negative
-MARGIN_UM holds every such net. The router may then move it, and
+MARGIN_UM holds every such net. Nets listed in FREE_NETS, such as the held
+nets of an earlier attempt's remaining violations, stay ordinary too. The router may then move it, and
 flow/eco1/splice.py takes its new wire only if it changed.
 
 The router's passes and its pin access run over every cell of the die, so
@@ -27,6 +28,10 @@ import odb
 
 def main():
     edited, touched_path, cells_path, margin_um, window_um, out_def, near_path = sys.argv[1:8]
+    free = set()
+    if len(sys.argv) > 8:
+        with open(sys.argv[8]) as handle:
+            free = {line.rstrip("\n") for line in handle if line.strip()}
     database = odb.dbDatabase.create()
     odb.read_db(database, edited)
     block = database.getChip().getBlock()
@@ -69,7 +74,7 @@ def main():
                 areas.setdefault(row, []).append(area)
 
     def near(shape, layer_name):
-        if margin < 0 or layer_name not in ("M1", "M2", "M3", "V1", "V2"):
+        if margin < 0 or layer_name not in ("M1", "M2", "V1"):
             return False
         for row in range(shape.yMin() // row_height, shape.yMax() // row_height + 1):
             for x0, y0, x1, y1 in areas.get(row, ()):
@@ -101,7 +106,7 @@ def main():
                     break
         pins = [iterm.getInst().getBBox() for iterm in net.getITerms()]
         pins += [bterm.getBBox() for bterm in net.getBTerms()]
-        if found and all(inside(box) for box in pins):
+        if (found or net.getName() in free) and all(inside(box) for box in pins):
             near_nets.append(net.getName())
     near_set = set(near_nets)
     with open(near_path, "w") as handle:

@@ -143,7 +143,7 @@ routed ones exactly.
    * - every other net held, the held nets of the first attempt's last
        violations free
      - 23
-     - see below
+     - 1,259, 185, 174; 91 after pass 6 (stopped)
 
 The violations that stay with every net held are shorts and end-of-line spacing
 on M2 between a held wire and a new cell's pin or its first wire:
@@ -158,3 +158,42 @@ A held M2 wire that crosses a new cell leaves its pins no way up, and nothing
 but freeing that wire can mend it. Freeing every net near the new cells instead
 lets the router move them all in its first pass, which made more violations than
 it mended in the passes seen.
+
+Freeing the 23 held nets named in the first attempt's last violations did not
+help: their own pins then met the same blockage, and 91 violations (39 shorts, 36
+end-of-line keep-outs) stood after six passes.
+
+Open
+----
+
+- No attempt routed clean, so the ECO stage writes no final database yet, and the
+  ECO configuration's layout, timing and equivalence checks have not run. Release
+  1.1 is not signed off, and no view of it is committed.
+- The next attempt frees, for each new cell, only the held wires that cross its
+  pins on M2, with their neighbours in the same track held, and keeps the padding.
+  Placing the new cells where no held M2 wire crosses their pins is the other way.
+- The whole-block hold figure of -23.61 ps before routing was not traced.
+- The routing window keeps cells that straddle its edge, and nets whose pins lie
+  outside it are never freed, which bounds what the freeing can reach.
+
+Bench
+-----
+
+The patched design passes its own bench, coverage and mutants
+(`signoff run signoff/atka_enc_eco1.toml --only lock,design,bench,coverage,mutants`):
+bench 16 of 16 items, lines 956 of 956 and branches 406 of 407, mutants 28 of 30
+and 19 of 20 in control logic, with the limiter's `over_half` mutant of the first
+form caught by `test=half_carry`. Those figures are of the first RTL form; the kept
+form passes lock, design and bench (16 of 16 items), and its coverage and mutants
+were not run again. The new runs, `test=half_carry` and `test=half_carry_writes`,
+fail on release 1.0's RTL at their first check:
+
+.. code-block:: text
+
+   half_carry: script entry 3: read of 008 gave 00001771 response 0, expected 00009771
+   half_carry_writes: script entry 7: read of 00c gave 00001b5b response 0, expected 00000dad
+
+Release 1.0's bench, unchanged, passes 9 of its 10 runs on the patched RTL.
+`test=config` writes 0xff00 to `BUDGET`, which sets `HALF_CARRY` in 1.1, and
+reads back 0xff00 where 1.0's bench expects 0x7f00; the patched copy of the case
+expects the new value.

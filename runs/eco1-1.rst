@@ -179,13 +179,14 @@ Open
 Bench
 -----
 
-The patched design passes its own bench, coverage and mutants
-(`signoff run signoff/atka_enc_eco1.toml --only lock,design,bench,coverage,mutants`):
-bench 16 of 16 items, lines 956 of 956 and branches 406 of 407, mutants 28 of 30
-and 19 of 20 in control logic, with the limiter's `over_half` mutant of the first
-form caught by `test=half_carry`. Those figures are of the first RTL form; the kept
-form passes lock, design and bench (16 of 16 items), and its coverage and mutants
-were not run again. The new runs, `test=half_carry` and `test=half_carry_writes`,
+The patched design, in the kept form, passes its own bench, coverage and mutants
+(`make eco1-verify`, 11 min beside the CI run): bench 16 of 16 items, lines 100%
+and branches 99.76%, mutants 27 of 30 and 19 of 20 in control logic. Three of the
+four survivors are release 1.0's (5, 22 and 101, as the README explains). The new
+one, 12, drops the reset of `half_carry_held`: the held field is sampled at the
+next slice's last coefficient before any decision reads it, so no output can
+show the lost reset, and no test in the specification reaches it.
+The new runs, `test=half_carry` and `test=half_carry_writes`,
 fail on release 1.0's RTL at their first check:
 
 .. code-block:: text

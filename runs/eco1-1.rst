@@ -169,9 +169,13 @@ Open
 - No attempt routed clean, so the ECO stage writes no final database yet, and the
   ECO configuration's layout, timing and equivalence checks have not run. Release
   1.1 is not signed off, and no view of it is committed.
-- The next attempt frees, for each new cell, only the held wires that cross its
-  pins on M2, with their neighbours in the same track held, and keeps the padding.
-  Placing the new cells where no held M2 wire crosses their pins is the other way.
+- With the 221 nets over the new cells free, the router's last report (pass 32)
+  has 6 violations that involve a touched net and about 130 between a freed net
+  and a held one (84 end-of-line keep-outs on M2): freeing clears the new cells'
+  pins, and the freed nets' new wires then meet the held wires beside them. The
+  next attempt repeats that step, freeing the held nets of each report's
+  remaining violations until none is left, or places the new cells where no held
+  M2 wire crosses their pins.
 - The whole-block hold figure of -23.61 ps before routing was not traced.
 - The routing window keeps cells that straddle its edge, and nets whose pins lie
   outside it are never freed, which bounds what the freeing can reach.

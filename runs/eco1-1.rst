@@ -169,7 +169,7 @@ Open
 - No attempt routed clean, so the ECO stage writes no final database yet, and the
   ECO configuration's layout, timing and equivalence checks have not run. Release
   1.1 is not signed off, and no view of it is committed.
-- With the 221 nets over the new cells free, the router's last report (pass 32)
+- With the 221 nets over the new cells free, the router's last report (after eight passes)
   has 6 violations that involve a touched net and about 130 between a freed net
   and a held one (84 end-of-line keep-outs on M2): freeing clears the new cells'
   pins, and the freed nets' new wires then meet the held wires beside them. The

@@ -144,6 +144,9 @@ routed ones exactly.
        violations free
      - 23
      - 1,259, 185, 174; 91 after pass 6 (stopped)
+   * - as the third, with the held nets of its last violations free too
+     - 258
+     - 1,367, 341, 245; 157 after pass 10 (stopped)
 
 The violations that stay with every net held are shorts and end-of-line spacing
 on M2 between a held wire and a new cell's pin or its first wire:
@@ -173,9 +176,10 @@ Open
   has 6 violations that involve a touched net and about 130 between a freed net
   and a held one (84 end-of-line keep-outs on M2): freeing clears the new cells'
   pins, and the freed nets' new wires then meet the held wires beside them. The
-  next attempt repeats that step, freeing the held nets of each report's
-  remaining violations until none is left, or places the new cells where no held
-  M2 wire crosses their pins.
+  fifth attempt freed those held nets too (258 in all) and stalled at 157, so
+  freeing in rounds only moves the conflict outwards. The next attempt places
+  the new cells where no held M2 wire crosses their pins, or lets the router
+  keep a freed net's old wire wherever that wire is legal.
 - The whole-block hold figure of -23.61 ps before routing was not traced.
 - The routing window keeps cells that straddle its edge, and nets whose pins lie
   outside it are never freed, which bounds what the freeing can reach.

@@ -565,11 +565,7 @@ ECO1_SYNTH_ODB = $(ECO1_BUILD)/orfs/results/asap7/atka_enc/base/1_synth.odb
 ECO1_LIBERTY = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,RVT LVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)))
 ECO1_STAGE_FILES = flow/eco1/dump_netlist.tcl flow/eco1/dump_nets.tcl flow/eco1/cones.py \
-	flow/eco1/apply.tcl flow/eco1/hold_nets.py flow/eco1/route.tcl flow/eco1/splice.py flow/eco1/finish.tcl
-# Nets with a wire on M1 to M3 this close to a new cell (um) stay free to
-# move, and the router's copy keeps this much around the touched nets' pins
-ECO1_FREE_MARGIN = 1.0
-ECO1_WINDOW = 10
+	flow/eco1/apply.tcl flow/eco1/route.tcl flow/eco1/finish.tcl flow/eco1/count_rerouted.py
 
 # Hold slack that each changed register reaches before routing (ps), on 1.0's
 # parasitics with the new nets unloaded, and the delay cell that adds to it
@@ -582,12 +578,15 @@ ECO1_RUN = $(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" run ATKA
 eco1: $(ECO1_RESULTS)/6_final.gds
 
 $(STAMPS)/eco1.sum: $(ECO_RESULTS)/6_final.gds eco1-synth FORCE
-	@flow/checksum $@ "$(PLACE_DONT_USE) $(ECO1_FREE_MARGIN) $(ECO1_WINDOW) $(ECO1_HOLD_TARGET) $(ECO1_HOLD_BUFFER)" $(STAMPS)/eco.sum $(ECO1_BUILD)/stamps/synth.sum $(ECO1_STAGE_FILES)
+	@flow/checksum $@ "$(PLACE_DONT_USE) $(ECO1_HOLD_TARGET) $(ECO1_HOLD_BUFFER)" $(STAMPS)/eco.sum $(ECO1_BUILD)/stamps/synth.sum $(ECO1_STAGE_FILES)
 
 # The patch is the patched netlist's cone of every register whose next state
-# changed, and the new cells go in with every other cell locked. Only the
-# nets whose pins changed are routed again, in a copy of the database where
-# every other net is held as fixed shapes, and their wires are spliced back.
+# changed, and the new cells go in with every other cell locked. The nets
+# whose pins changed lose their wires and get new guides from an incremental
+# global route around the edit; the detailed router then runs on the whole
+# database in its ECO mode, keeping every other net's wire as it finds it and
+# moving one only where a new wire needs the room. The nets whose wires
+# changed are counted against release 1.0's database.
 $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 	@rm -rf $(ECO1_WORK); mkdir -p $(ECO1_RESULTS) $(ECO1_WORK)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_base.odb
@@ -604,17 +603,11 @@ $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 		ATKA_ECO1_INPUT=6_base ATKA_ECO1_PATCH=$(ECO1_WORK)/patch.txt ATKA_ECO1_CHAINS=$(RESULTS)/scan_chains.txt \
 		ATKA_ECO1_SPEF=$(ECO_RESULTS)/6_final.spef ATKA_ECO1_HOLD_TARGET=$(ECO1_HOLD_TARGET) \
 		ATKA_ECO1_HOLD_BUFFER=$(ECO1_HOLD_BUFFER)
-	openroad -python -no_splash -exit flow/eco1/hold_nets.py $(ECO1_RESULTS)/5_1_eco1_edit.odb \
-		$(ECO1_WORK)/touched_nets.txt $(ECO1_WORK)/cells_added.txt $(ECO1_FREE_MARGIN) $(ECO1_WINDOW) \
-		$(ECO1_WORK)/held.def $(ECO1_WORK)/near_nets.txt
-	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=eco1_route \
-		ATKA_ECO1_HELD_DEF=$(ECO1_WORK)/held.def ATKA_ECO1_ROUTED_DEF=$(ECO1_WORK)/routed.def
-	openroad -python -no_splash -exit flow/eco1/splice.py $(ECO1_RESULTS)/5_1_eco1_edit.odb \
-		$(ECO1_WORK)/routed.def $(ECO1_WORK)/touched_nets.txt $(ECO1_WORK)/near_nets.txt \
-		$(ECO1_RESULTS)/5_2_eco1_route.odb $(ECO1_WORK)/rerouted_nets.txt
-	cp $(ECO1_RESULTS)/5_1_eco1_edit.sdc $(ECO1_RESULTS)/5_2_eco1_route.sdc
+	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=eco1_route ATKA_ECO1_INPUT=5_1_eco1_edit
 	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/finish.tcl RUN_LOG_NAME_STEM=eco1_finish ATKA_ECO1_INPUT=5_2_eco1_route
 	$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" do-6_report do-gds
+	openroad -python -no_splash -exit flow/eco1/count_rerouted.py $(ECO1_RESULTS)/6_base.odb \
+		$(ECO1_RESULTS)/6_final.odb $(ECO1_WORK)/touched_nets.txt $(ECO1_WORK)/rerouted_nets.txt
 
 # ---------------------------------------------------------------------------
 # Sign-off of release 1.1
@@ -636,11 +629,15 @@ check-views-eco1: $(ECO1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-views $(ECO1_VIEW_VARS) VIEWS=$(ECO1_OUT)/handoff
 
 # Layout, scan shift and four-state reset on the ECO's database; the overflow
-# check reads release 1.0's global route and the ECO's own
+# check reads release 1.0's global route, then a global route of the ECO's
+# final placement (flow/eco1/grt_check.tcl), since the ECO's incremental
+# global route prints no congestion table
 checks-eco1: $(ECO1_RESULTS)/6_final.gds
+	python3 flow/eco1/frozen_except.py $(ECO1_CONFIG) $(ECO1_WORK) --check
 	$(MAKE) --no-print-directory check-layout scan-sim reset-sim check-overflow $(ECO1_CHECK_VARS)
+	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/grt_check.tcl RUN_LOG_NAME_STEM=eco1_grt_check
 	$(MAKE) --no-print-directory check-overflow $(ECO1_CHECK_VARS) \
-		OVERFLOW_LOG=$(ORFS_WORK)/logs/asap7/atka_enc/eco1/eco1_route.log
+		OVERFLOW_LOG=$(ORFS_WORK)/logs/asap7/atka_enc/eco1/eco1_grt_check.log
 
 # Release 1.1: the flow to release 1.0's final database, the ECO stage, then
 # the steps that only read the ECO's database side by side. The layout,

@@ -98,10 +98,10 @@ Edit and placement
    ECO 1 patch: 18 registers, 146 cells
    Removed 132905 filler cells
    Swept 18 cells left without loads
-   Clocked u_budget_ctrl/half_carry_held$_SDFFE_PN0P_ from leaf clknet_leaf_71_clk_regs ..., 0.1 um away
-   Clocked u_regfile/cfg_half_carry$_SDFFE_PN0P_ from leaf clknet_leaf_137_clk_regs ..., 2.2 um away
-   Stitched u_budget_ctrl/half_carry_held$_SDFFE_PN0P_ into chain 6 after u_budget_ctrl/select_charge[3]$_SDFF_PN0_
-   Stitched u_regfile/cfg_half_carry$_SDFFE_PN0P_ into chain 5 after u_regfile/cfg_wcolour[11]$_SDFFE_PN0P_
+   Clocked u_budget_ctrl/half_carry_held$_SDFFE_PN0P_ from leaf clknet_leaf_63_clk_regs of u_budget_ctrl/latency\[0\]$_SDFFE_PN0P_, 7.4 um away
+   Clocked u_regfile/cfg_half_carry$_SDFFE_PN0P_ from leaf clknet_leaf_132_clk_regs of u_regfile/cfg_wcolour\[222\]$_SDFFE_PN0P_, 1.7 um away
+   Stitched u_budget_ctrl/half_carry_held$_SDFFE_PN0P_ into chain 5 after u_coder0/request_position\[1\]$_DFF_P_, 0.0 um of chain wire added
+   Stitched u_regfile/cfg_half_carry$_SDFFE_PN0P_ into chain 4 after u_regfile/cfg_wcolour\[214\]$_SDFFE_PN0P_, 2.3 um of chain wire added
    Hold: u_regfile/cfg_half_carry$_SDFFE_PN0P_ at -1.3 ps, buffer eco1_hold_18464 added
    Placed 149 new cells, at most 9.2 um from their estimates
    worst slack max 0.25

@@ -5,8 +5,9 @@
 # the gates left without loads, clocks and stitches the new flip-flops, and
 # places the new cells with every other cell locked. The filler cells come
 # out first, and flow/eco1/finish.tcl puts back every one that the new
-# cells leave free. The nets whose pins changed lose their wires here and
-# are routed again by flow/eco1/route.tcl.
+# cells leave free. The nets whose pins changed lose their wires here, get
+# new guides from an incremental global route around the edit, and are
+# routed again in detail by flow/eco1/route.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ATKA_ECO1_INPUT).odb $::env(ATKA_ECO1_INPUT).sdc
@@ -66,6 +67,10 @@ foreach filler $fillers {
 close $stream
 puts "Removed [llength $fillers] filler cells"
 
+# The global router follows every change from here on, and gives each net
+# whose pins change, and each new net, new guides at the end
+global_route -start_incremental
+
 # Note every net whose pins change
 set touched [dict create]
 proc touch {net} {
@@ -75,8 +80,36 @@ proc touch {net} {
   }
 }
 
+# A new cell or net takes its name from the patched netlist. Where that name
+# runs through a module that the database has no instance of (the limiter,
+# u_carry_limit), the levels below the deepest existing module instance are
+# joined with '_', since the timer finds no cell or net by a path through a
+# module instance that does not exist.
+set ::module_paths [dict create]
+foreach modinst [$block getModInsts] {
+  dict set ::module_paths [string map {"\\" ""} [$modinst getHierarchicalName]] 1
+}
+proc eco_name {name} {
+  set parts [split $name /]
+  set keep 0
+  for {set level 1} {$level < [llength $parts]} {incr level} {
+    if {[dict exists $::module_paths [string map {"\\" ""} [join [lrange $parts 0 [expr {$level - 1}]] /]]]} {
+      set keep $level
+    }
+  }
+  set head [lrange $parts 0 [expr {$keep - 1}]]
+  set tail [join [lrange $parts $keep end] _]
+  if {$keep == 0} {
+    return $tail
+  }
+  return "[join $head /]/$tail"
+}
+
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [eco_name $name]]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 1103 "no instance $name in the database"
   }
@@ -97,9 +130,9 @@ proc reference_net {reference} {
   lassign $reference kind name pin
   switch -- $kind {
     new {
-      set net [$block findNet $name]
+      set net [$block findNet [eco_name $name]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block [eco_name $name]]
       }
     }
     net {
@@ -141,7 +174,7 @@ dict for {name entry} $registers {
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
     utl::error FLW 1108 "new register $name is a $master_name, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"] $name]
+  set inst [odb::dbInst_create $block [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"] [eco_name $name]]
   lappend new_insts $inst
   lappend new_flops $inst
 }
@@ -153,7 +186,7 @@ foreach cell $cells {
   if {$master eq "NULL"} {
     utl::error FLW 1109 "no cell $master_name"
   }
-  lappend new_insts [odb::dbInst_create $block $master $name]
+  lappend new_insts [odb::dbInst_create $block $master [eco_name $name]]
 }
 
 # Connect the cone cells and the changed registers' inputs
@@ -353,6 +386,7 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 set used_chains {}
+set shift_pins {}
 foreach flop $new_flops {
   lassign [inst_centre $flop] fx fy
   set best ""
@@ -384,6 +418,7 @@ foreach flop $new_flops {
   foreach net [list $shift_in [[$flop findITerm QN] getNet] [[$previous findITerm SE] getNet]] {
     touch $net
   }
+  lappend shift_pins [list [$flop getName] SI] [list [$next getName] SI]
   puts [format "Stitched %s into chain %d after %s, %.1f um of chain wire added" [$flop getName] \
     $chain $previous_name [expr {$best_cost / double($dbu)}]]
 }
@@ -394,12 +429,23 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ATKA_ECO1_SPEF)
 }
 
-# Delay each changed register's data pin until its hold slack reaches the
-# target, as the flow's hold repair did for the registers beside it
+# Delay each changed register's data pin, and the shift input of each new
+# flip-flop and of the flip-flop after it on its chain, until its hold slack
+# reaches the target, as the flow's hold repair did for the registers beside
+# it
 set hold_target [expr {$::env(ATKA_ECO1_HOLD_TARGET) * 1e-12}]
 set hold_count 0
+set hold_pins {}
 foreach name [dict keys $registers] {
-  set pin [get_pins $name/D]
+  lappend hold_pins [list $name D]
+}
+lappend hold_pins {*}$shift_pins
+foreach entry $hold_pins {
+  lassign $entry name pin_name
+  set pin [get_pins $name/$pin_name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 1126 "no single pin $name/$pin_name for the hold check"
+  }
   for {set round 0} {$round < 4} {incr round} {
     set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
     if {$path eq "" || [$path slack] >= $hold_target} {
@@ -414,12 +460,20 @@ foreach name [dict keys $registers] {
     set buffer_inst [$block findInst [get_full_name $buffer]]
     lappend new_insts $buffer_inst
     dict set estimate [$buffer_inst getName] [list $x $y]
-    puts [format "Hold: %s at %.1f ps, buffer %s added" $name [expr {[$path slack] * 1e12}] [$buffer_inst getName]]
+    puts [format "Hold: %s/%s at %.1f ps, buffer %s added" $name $pin_name [expr {[$path slack] * 1e12}] [$buffer_inst getName]]
     touch [[$buffer_inst findITerm A] getNet]
     touch [[$buffer_inst findITerm Y] getNet]
   }
 }
 puts "Hold: $hold_count buffers added"
+foreach entry $hold_pins {
+  lassign $entry name pin_name
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $name/$pin_name]] 0]
+  if {$path eq ""} {
+    utl::error FLW 1127 "no hold path to $name/$pin_name"
+  }
+  puts [format "Hold: %s/%s %.1f ps" $name $pin_name [expr {[$path slack] * 1e12}]]
+}
 
 # Legalise the new cells alone: every other placed cell is locked. A site
 # of padding on each side of a new cell leaves its pins room to be reached,
@@ -456,6 +510,16 @@ foreach name [lsort [dict keys $touched]] {
     odb::dbWire_destroy [$net getWire]
   }
   lappend touched_nets $name
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_congestion.rpt
+set unguided {}
+foreach name $touched_nets {
+  if {![llength [[$block findNet $name] getGuides]]} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 1125 "[llength $unguided] touched nets have no global route: [lrange $unguided 0 9]"
 }
 
 # Report timing on release 1.0's parasitics

@@ -1,19 +1,34 @@
-# ECO 1 routing of the touched nets
+# ECO 1 routing in the edited database itself, over the whole die
 #
-# Reads the DEF that flow/eco1/hold_nets.py wrote, in which only the touched
-# nets are ordinary nets, routes them globally and in detail with the flow's
-# settings, and writes the result as DEF for flow/eco1/splice.py.
+# Reads the edited database (flow/eco1/apply.tcl: new cells placed, fillers
+# out, the touched nets' wires taken off and their new guides written), and
+# runs the detailed router on the database. Every other net keeps its wire as the router's starting point;
+# the router may move such a wire where a new one needs the room, and
+# flow/eco1/count_rerouted.py counts the nets whose wires changed.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ATKA_ECO1_INPUT).odb $::env(ATKA_ECO1_INPUT).sdc
+set block [ord::get_db_block]
+
+# Read the touched nets
+set touched {}
+set stream [open $::env(ATKA_ECO1_WORK)/touched_nets.txt]
+foreach name [split [read $stream] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 1141 "no touched net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 1142 "touched net $name still has a wire"
+  }
+  lappend touched $net
 }
-read_def $::env(ATKA_ECO1_HELD_DEF)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+close $stream
+puts "ECO 1 route: [llength $touched] touched nets"
 
-# Route the open nets
-global_route -verbose -congestion_report_file $::env(ATKA_ECO1_WORK)/route_congestion.rpt
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -22,8 +37,25 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(ATKA_ECO1_WORK)/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
-if {![design_is_routed]} {
-  utl::error FLW 1121 "touched nets left open after detailed routing"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$route_args
+# Write the result first, so that a failed check leaves it to read
+write_db $::env(RESULTS_DIR)/5_2_eco1_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_2_eco1_route.sdc
+
+# Every net with two pins or more has a wire
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open_nets [$net getName]
+  }
 }
-write_def $::env(ATKA_ECO1_ROUTED_DEF)
+if {[llength $open_nets]} {
+  utl::error FLW 1122 "[llength $open_nets] nets left open after detailed routing: [lrange $open_nets 0 19]"
+}
+if {![design_is_routed -verbose]} {
+  utl::error FLW 1124 "the router's own check finds the design not routed"
+}
+puts "ECO 1 route: every net routed"

@@ -8,7 +8,7 @@ of release 1.0 and of the patched RTL. Register names match between the two;
 gate and net names do not, and Yosys restructures logic well away from the
 change, so the cones are compared by function, not by structure. Both
 netlists are cut at registers, clock gates, SRAMs and ports, and simulated on
-the same random values there. A register whose next state differs on any of
+the same random values there (uniform and biased). A register whose next state differs on any of
 them, or that release 1.0 lacks, is changed, and the patched netlist's cone of
 every changed register is written out for flow/eco1/apply.tcl. A cone stops
 at any signal that release 1.0's netlist already has, with the same values,
@@ -29,9 +29,39 @@ sys.setrecursionlimit(100000)
 STORAGE = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 
 
-WIDTH = 4096
-ROUNDS = 4
+WORD = 4096
+WIDTH = WORD
+# Each boundary signal gets ROUNDS words of WORD values: half of them
+# uniform, the rest biased towards 0 or 1 (a bit is 1 with probability 1/4,
+# 3/4, 1/16, 15/16, 1/64 and 63/64), so that a decode of many signals, which
+# uniform values leave at 0, takes both values too
+BIASES = [(1, False), (1, False), (1, False), (1, False), (1, False), (1, False),
+          (2, False), (2, True), (4, False), (4, True), (6, False), (6, True)]
+# and then WALK words in which every boundary signal is 1 at its own position
+# and 0 elsewhere, and WALK words the other way round, so that each signal
+# is seen alone against all others at 0, and at 0 against all others at 1
+WALK = 5
+ROUNDS = len(BIASES) + 2 * WALK
 MASK = (1 << WIDTH) - 1
+
+
+def boundary_bits(key, position):
+    """The boundary signal's values: one word of WORD bits for each bias,
+    then its walking-one and walking-zero words at POSITION."""
+    if position >= WALK * WORD:
+        sys.exit(f"cones: more than {WALK * WORD} boundary signals")
+    generator = random.Random(repr(key))
+    value = 0
+    for index, (count, towards_one) in enumerate(BIASES):
+        word = generator.getrandbits(WORD)
+        for _ in range(count - 1):
+            other = generator.getrandbits(WORD)
+            word = word | other if towards_one else word & other
+        value |= word << (index * WORD)
+    walk = len(BIASES) * WORD
+    value |= 1 << (walk + position)
+    value |= (((1 << (WALK * WORD)) - 1) ^ (1 << position)) << (walk + WALK * WORD)
+    return value
 
 
 def liberty_functions(paths):
@@ -253,7 +283,7 @@ def main():
         if key[0] == "pin":
             key = ("pin", database_name(key[1]), key[2])
         if key not in seeds:
-            seeds[key] = random.Random(repr(key)).getrandbits(WIDTH * ROUNDS)
+            seeds[key] = boundary_bits(key, len(seeds))
         return seeds[key]
 
     global WIDTH, MASK
@@ -308,6 +338,10 @@ def main():
     # Prefer a signal of the same unit, since an equal one elsewhere is far away
     def reuse(net):
         if net in targets_set:
+            return None
+        # A register's or port's own signal is taken from it, not from a copy
+        kind, inst, _ = patched.source(net)
+        if kind == "port" or (kind == "cell" and patched.is_boundary(inst)):
             return None
         candidates = known.get(ours_sim.value(net))
         if not candidates:

@@ -397,6 +397,8 @@ HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
 HANDOFF_ODB ?= $(ROUTED_ODB)
 HANDOFF_GDS ?= $(HANDOFF_ODB:.odb=.gds)
 PARASITICS_OUT ?= $(FLOW_BUILD)/signoff_parasitics
+# Definitions for sign-off's extraction, such as -D variant=NAME for a copy
+SIGNOFF_DEFINES ?=
 HANDOFF_SPEF ?= $(PARASITICS_OUT)/parasitics
 VIEW_CORNERS = SS:WC TT:TC FF:BC
 
@@ -412,7 +414,7 @@ pin-map: views/atka_enc.lef
 # compares the committed views with these and empties its folder first. It
 # reads the database that the configuration names, the routed one.
 $(PARASITICS_OUT)/parasitics/SS.spef: $(HANDOFF_ODB)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(PARASITICS_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --only parasitics --out $(PARASITICS_OUT)
 	@for corner in SS TT FF; do \
 		test -s $(@D)/$$corner.spef || { echo "handoff: sign-off wrote no $$corner parasitics"; exit 1; }; \
 	done
@@ -565,12 +567,17 @@ ECO1_SYNTH_ODB = $(ECO1_BUILD)/orfs/results/asap7/atka_enc/base/1_synth.odb
 ECO1_LIBERTY = $(foreach group,AO OA SIMPLE INVBUF,$(foreach vt,RVT LVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)))
 ECO1_STAGE_FILES = flow/eco1/dump_netlist.tcl flow/eco1/dump_nets.tcl flow/eco1/cones.py \
-	flow/eco1/apply.tcl flow/eco1/route.tcl flow/eco1/finish.tcl flow/eco1/count_rerouted.py
+	flow/eco1/apply.tcl flow/eco1/route.tcl flow/eco1/finish.tcl flow/eco1/count_rerouted.py \
+	flow/eco_extract.tcl flow/eco1/setup_trim.tcl
 
 # Hold slack that each changed register reaches before routing (ps), on 1.0's
 # parasitics with the new nets unloaded, and the delay cell that adds to it
 ECO1_HOLD_TARGET = 15
 ECO1_HOLD_BUFFER = HB4xp67_ASAP7_75t_R
+# Setup slack (ps) that the setup trim reaches at the slow corner on the
+# flow's extraction, and the hold slack (ps) below which it undoes a move
+ECO1_SETUP_TARGET = 3
+ECO1_SETUP_HOLD_FLOOR = 5
 ECO1_RUN = $(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" run ATKA_ECO1_WORK=$(ECO1_WORK)
 
 .PHONY: eco1
@@ -578,15 +585,17 @@ ECO1_RUN = $(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" run ATKA
 eco1: $(ECO1_RESULTS)/6_final.gds
 
 $(STAMPS)/eco1.sum: $(ECO_RESULTS)/6_final.gds eco1-synth FORCE
-	@flow/checksum $@ "$(PLACE_DONT_USE) $(ECO1_HOLD_TARGET) $(ECO1_HOLD_BUFFER)" $(STAMPS)/eco.sum $(ECO1_BUILD)/stamps/synth.sum $(ECO1_STAGE_FILES)
+	@flow/checksum $@ "$(PLACE_DONT_USE) $(ECO1_HOLD_TARGET) $(ECO1_HOLD_BUFFER) $(ECO1_SETUP_TARGET) $(ECO1_SETUP_HOLD_FLOOR)" $(STAMPS)/eco.sum $(ECO1_BUILD)/stamps/synth.sum $(ECO1_STAGE_FILES)
 
 # The patch is the patched netlist's cone of every register whose next state
 # changed, and the new cells go in with every other cell locked. The nets
 # whose pins changed lose their wires and get new guides from an incremental
 # global route around the edit; the detailed router then runs on the whole
 # database in its ECO mode, keeping every other net's wire as it finds it and
-# moving one only where a new wire needs the room. The nets whose wires
-# changed are counted against release 1.0's database.
+# moving one only where a new wire needs the room. A setup trim then moves
+# cells of paths below the target to a faster flavour of the same layout, on
+# a separate session's extraction. The nets whose wires changed are counted
+# against release 1.0's database.
 $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 	@rm -rf $(ECO1_WORK); mkdir -p $(ECO1_RESULTS) $(ECO1_WORK)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_base.odb
@@ -605,6 +614,11 @@ $(ECO1_RESULTS)/6_final.gds: $(STAMPS)/eco1.sum
 		ATKA_ECO1_HOLD_BUFFER=$(ECO1_HOLD_BUFFER)
 	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/route.tcl RUN_LOG_NAME_STEM=eco1_route ATKA_ECO1_INPUT=5_1_eco1_edit
 	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/finish.tcl RUN_LOG_NAME_STEM=eco1_finish ATKA_ECO1_INPUT=5_2_eco1_route
+	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco1_extract \
+		ATKA_EXTRACT_INPUT=6_1_fill ATKA_EXTRACT_SPEF=$(ECO1_RESULTS)/6_1_fill.spef
+	$(ECO1_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco1/setup_trim.tcl RUN_LOG_NAME_STEM=eco1_setup_trim \
+		ATKA_SETUP_SPEF=$(ECO1_RESULTS)/6_1_fill.spef ATKA_SETUP_TARGET=$(ECO1_SETUP_TARGET) \
+		ATKA_SETUP_HOLD_FLOOR=$(ECO1_SETUP_HOLD_FLOOR)
 	$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(PLACE_DONT_USE)" do-6_report do-gds
 	openroad -python -no_splash -exit flow/eco1/count_rerouted.py $(ECO1_RESULTS)/6_base.odb \
 		$(ECO1_RESULTS)/6_final.odb $(ECO1_WORK)/touched_nets.txt $(ECO1_WORK)/rerouted_nets.txt

@@ -263,15 +263,51 @@ fakeram model's single typical view and are estimates.
      - 11,539
      - `release-1.0.rst`
    * - `eco1-1`
-     - this record's commit
-     - ECO 1 on `clean-2`'s final database: netlist edit and placement; routing of
-       the 261 touched nets did not converge (37 violations left at best)
+     - ea92356
+     - ECO 1 on `clean-2`'s final database: netlist edit and placement; routing
+       of the touched nets in held copies did not converge (37 violations at best)
      - 0 (worst slack +0.25, before routing, 1.0's parasitics)
      - 0
      - not judged
      - 0 (window of the touched nets)
      - 37 (router, best attempt)
      - 79,665
+     - 
+     - `eco1-1.rst`
+   * - `eco1-pre`
+     - 7862c3c (steps by hand)
+     - the first whole-die route of the ECO, signed off: SIGNOFF FAIL (slack,
+       frozen without exceptions, equiv, gatesim, rtl, rebuilt, record)
+     - +0.13
+     - 0
+     - -8.9 (FF, new shift path)
+     - not judged
+     - 0 (routing check)
+     - 
+     - 11,554
+     - `eco1-1.rst`
+   * - `eco1-2`
+     - 1e99c5d
+     - `make eco1` (1 h 27 min), views, sign-off of the ECO's database: 27 checks
+       pass, slack fails (setup/func/SS -0.012 ps); project checks pass
+     - -0.012
+     - -0.012
+     - +7.95 (flow's extraction)
+     - 0 (release 1.0's global route)
+     - 0 (router, routing check)
+     - 
+     - 
+     - `eco1-1.rst`
+   * - `eco1-3`
+     - this record's commit
+     - the stage's setup trim on `eco1-2`'s database (one cell to LVT), its views,
+       overflow check and sign-off
+     - +5.24 (flow's extraction)
+     - 0
+     - +7.95 (flow's extraction)
+     - ECO3_OVERFLOW
+     - 
+     - 
      - 
      - `eco1-1.rst`
 

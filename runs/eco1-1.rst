@@ -91,39 +91,64 @@ cells at 100:
 Edit and placement
 ------------------
 
-`flow/eco1/apply.tcl` on the kept form, 8 threads, 1 min 10 s:
+`flow/eco1/apply.tcl` on the kept form, 8 threads, in `make eco1` of commit
+7862c3c (about 2 minutes with the incremental global route):
 
 .. code-block:: text
 
-   ECO 1 patch: 18 registers, 146 cells
+   cones: 18 registers changed or new, 0 removed, 146 cells in their cones
+   ECO 1 patch: 18 registers, 146 cells, 561 connections
    Removed 132905 filler cells
    Swept 18 cells left without loads
    Clocked u_budget_ctrl/half_carry_held$_SDFFE_PN0P_ from leaf clknet_leaf_63_clk_regs of u_budget_ctrl/latency\[0\]$_SDFFE_PN0P_, 7.4 um away
    Clocked u_regfile/cfg_half_carry$_SDFFE_PN0P_ from leaf clknet_leaf_132_clk_regs of u_regfile/cfg_wcolour\[222\]$_SDFFE_PN0P_, 1.7 um away
    Stitched u_budget_ctrl/half_carry_held$_SDFFE_PN0P_ into chain 5 after u_coder0/request_position\[1\]$_DFF_P_, 0.0 um of chain wire added
    Stitched u_regfile/cfg_half_carry$_SDFFE_PN0P_ into chain 4 after u_regfile/cfg_wcolour\[214\]$_SDFFE_PN0P_, 2.3 um of chain wire added
-   Hold: u_regfile/cfg_half_carry$_SDFFE_PN0P_ at -1.3 ps, buffer eco1_hold_18464 added
-   Placed 149 new cells, at most 9.2 um from their estimates
+   Hold: u_regfile/cfg_half_carry$_SDFFE_PN0P_/D at -1.3 ps, buffer eco1_hold_18464 added
+   Hold: u_budget_ctrl/half_carry_held$_SDFFE_PN0P_/SI at 2.8 ps, buffer eco1_hold_28465 added
+   Hold: u_coder0/request_position\[3\]$_DFF_P_/SI at -23.6 ps, buffer eco1_hold_38466 added
+   Hold: u_regfile/cfg_wcolour\[150\]$_SDFFE_PN0P_/SI at 10.6 ps, buffer eco1_hold_48467 added
+   Hold: 4 buffers added
+   Placed 152 new cells, at most 9.2 um from their estimates
    worst slack max 0.25
-   ECO 1: 149 cells added, 18 removed, 261 nets to route
+   worst slack min 8.03
+   ECO 1: 152 cells added, 18 removed, 264 nets to route
 
-Timing here is on release 1.0's extracted parasitics with the new nets unloaded.
-The worst setup is release 1.0's port path (+0.25 ps); the worst to a changed
-register is +67.9 ps at SS (`carry[7]`), and the worst hold to one +18.2 ps at FF
-after the delay cell. The worst hold over the whole block read -23.61 ps, on a
-path that this session did not trace; release 1.0's parasitics no longer fit the
-nets whose pins changed, so only extraction after routing can settle it.
+Timing here is on release 1.0's extracted parasitics with the new nets unloaded
+(short, so pessimistic for hold). The worst setup is release 1.0's port path
+(+0.25 ps); the worst to a changed register is +67.9 ps at SS (`carry[7]`). Hold
+is repaired to 15 ps at the changed registers' data pins and at the shift inputs
+of each new flip-flop and of the flip-flop after it on its chain: after the
+four delay cells every one of them is at +18.2 ps or more, and the worst hold
+over the block is release 1.0's +8.03 ps. An earlier form repaired only the data
+pins: the whole-block figure then read -23.61 ps, and a sign-off run of that
+form's routed database (`eco1-pre` below) found the path, from the new
+`half_carry_held` to the shift input of `request_position[3]`, 3.9 ps short at SS,
+5.6 at TT and 8.9 at FF in both modes.
+
+The flip-flop `half_carry_held` takes a leaf 7.4 um away, since no flip-flop
+beside it is on a `clk` leaf nearer; the tree balance check on the ECO's database
+judges its insertion delay.
+
+New cells take the names of the patched netlist, except that the levels below
+the deepest module instance that the database has are joined with '_'
+(`u_budget_ctrl/u_carry_limit_eco1_160` for `u_budget_ctrl/u_carry_limit/eco1_160`):
+with the path through the limiter, which the database has no module instance of,
+the timer found none of its 93 cells or 128 nets when it read the parasitics of
+`eco1-pre`.
 
 Routing
 -------
 
-The router works in a DEF copy of the edited database (flow/eco1/hold_nets.py,
-flow/eco1/route.tcl) in which every untouched net is a special net with fixed
-shapes, cut to a window of 10 um around the touched nets' pins (136 x 85 um;
-51,252 cells outside it dropped). Pin access takes about 2.5 minutes there against
-6 minutes over the whole die. The new wires are spliced back into the edited
-database (flow/eco1/splice.py); on a test block the spliced wires matched the
-routed ones exactly.
+Attempts 1 to 5: a held copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first five attempts routed in a DEF copy of the edited database (an
+earlier form of the stage, in this record's history before commit 7862c3c) in
+which every untouched net was a special net with fixed shapes, cut to a window
+of 10 um around the touched nets' pins (136 x 85 um; 51,252 cells outside it
+dropped). Pin access took about 2.5 minutes there. The new wires were to be
+spliced back into the edited database.
 
 .. list-table::
    :header-rows: 1
@@ -148,41 +173,201 @@ routed ones exactly.
      - 258
      - 1,367, 341, 245; 157 after pass 10 (stopped)
 
-The violations that stay with every net held are shorts and end-of-line spacing
-on M2 between a held wire and a new cell's pin or its first wire:
+The violations that stayed with every net held were shorts and end-of-line
+spacing on M2 between a held wire and a new cell's pin or its first wire:
 
 .. code-block:: text
 
    Short | srcs: net:net6052 net:u_budget_ctrl/eco1_net_budget_held_12 | (206.1850, 63.0180) - (206.2310, 63.0360) on Layer M2
    Short | srcs: net:u_budget_ctrl/_0808_ net:u_budget_ctrl/u_carry_limit/eco1_net_022 | (198.3550, 63.0900) - (198.3920, 63.1080) on Layer M2
-   Short | srcs: net:write_data[14] net:read_address[0] | (143.1670, 10.9440) - (143.2670, 10.9620) on Layer M2
 
-A held M2 wire that crosses a new cell leaves its pins no way up, and nothing
-but freeing that wire can mend it. Freeing every net near the new cells instead
-lets the router move them all in its first pass, which made more violations than
-it mended in the passes seen.
+A held wire that crosses a new cell leaves its pins no way up, and a held net
+cannot move; freeing nets in rounds only moved the conflict outwards.
 
-Freeing the 23 held nets named in the first attempt's last violations did not
-help: their own pins then met the same blockage, and 91 violations (39 shorts, 36
-end-of-line keep-outs) stood after six passes.
+Attempts 6 to 9: the router's own ECO mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on a database whose other nets are routed, the detailed router keeps their
+wires as its starting point and moves one only where a marker needs it, which
+is what the held copy could not do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Copy
+     - Outcome
+   * - 6: whole die, touched nets' guides from an incremental global route
+       started in the routing session (pins taken off and put back)
+     - the edited database
+     - 1,048, 31 and 0 violations after passes 0 to 2 (detailed route 60 min,
+       8 threads, 30.6 GB); but the global router had given no new guides: it
+       reroutes only nets whose pins change between its start and its end, so
+       the 149 new nets had none and stayed open (the stage's check stopped it)
+   * - 7, 8: a window, every net with a wire in it ordinary, every other net
+       fixed shapes (31,737 nets free, 48,346 held)
+     - 136 x 85 um
+     - 1,093 and 111 violations after passes 0 and 1, then a pin without an
+       access point (DRT-1231) on a free net that the router had ripped up; a
+       second attempt with that net routed again from the start stopped at another
+       (81 violations after pass 1). Held wires also gave end-of-line keep-out
+       markers against free wires beside them that the whole die did not show
+   * - 9: a sparse copy: every net with a wire near a touched net's pins kept
+       whole, with every cell on it; everything else dropped (35,804 cells and
+       31,138 nets kept)
+     - 261 boxes
+     - pass 0 not done after 15 minutes on 7 threads at 17.3 GB, slower than the
+       whole die beside it; stopped to leave memory to the whole-die attempt
+   * - 10: whole die, the incremental global route wrapped around the edit in
+       flow/eco1/apply.tcl, as the stage now does
+     - the edited database
+     - the trial of commit 7862c3c's scripts run step by step: 1,196, 196, 163,
+       7, 1 and 0 violations after passes 0 to 5 (detailed route 60 min); its
+       sign-off is `eco1-pre` below. Then `make eco1` of commit 1e99c5d
+       (`eco1-2`): 1,220, 187, 162, 6 and 0
+
+The ECO stage (`eco1-2`)
+------------------------
+
+`make eco1` of commit 1e99c5d on `clean-2`'s build, 8 threads, started alone
+and joined after an hour by a CI run on the other seven cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - synthesis of the patched RTL (up to date), the three dumps and the cone
+       comparison
+     - 42 s
+   * - netlist edit, hold repair, placement and incremental global route
+       (flow/eco1/apply.tcl)
+     - about 2 min
+   * - detailed route in the router's ECO mode (flow/eco1/route.tcl): pin access,
+       then 1,220, 187, 162, 6 and 0 violations after passes 0 to 4
+     - 1 h 15 min (the router 1 h 5 min, at 30.3 GB)
+   * - fill (flow/eco1/finish.tcl: 132,734 of release 1.0's fillers put back, 171
+       under new cells), the platform's final report, the GDS merge, and the count
+       of rerouted nets
+     - 9 min
+   * - in all
+     - 1 h 26 min 50 s, at most 31.0 GB
+
+The stage's own counts: 151 cells added (145 copied, 2 flip-flops, 4 hold delay
+cells), 18 removed, 263 touched nets, and 354 nets whose wires differ from
+release 1.0's (flow/eco1/count_rerouted.py): the 263 touched ones and 91 others
+that the router moved.
+
+The issue asked for a stage of about 40 minutes. This one takes 1 h 27 min, since
+the router's ECO mode visits the whole die in every pass (28 and 29 minutes for
+passes 0 and 1, whatever the size of the change). The copies that routed only a
+window (attempts 1 to 5, 7 to 9) were quicker a pass but did not converge or were
+not quicker in the end, as the table above shows.
+
+Sign-off of the stage's database (`eco1-2`) and the setup trim (`eco1-3`)
+-------------------------------------------------------------------------
+
+`signoff run signoff/atka_enc_eco1.toml --record` on `eco1-2`'s database, with
+the views of `make handoff-eco1` (8 min 35 s; the LEF equals release 1.0's byte
+for byte) and the project's checks beside it: 27 checks ran to their end before the run was stopped to give
+its cores to the trimmed database's run (the DRC deck, mutants, goals and
+record had not run):
+
+.. code-block:: text
+
+   PASS  rebuilt 4/4, lock, placement 4/4, size, structure 7/7, design 14/14, bench 16/16,
+         parasitics 3/3, electrical 13/13, corners 11/11, equiv 6/6, grid 7/7, crossings 2/2,
+         coverage 3/3, macros 7/7, frozen 7/7 (except allows 2 clock_tree and 18 placement
+         changes), exceptions 3/3, constrained 19/19, clocks 16/16, sdc 21/21, lvs 7/7,
+         power 4/4, gatesim 24/24, ir 2/2, routing 6/6, rtl 6/6
+   FAIL  slack 35/36: setup/func/SS -0.012 ps, u_lane0/out_index[4]$_SDFFE_PN0P_/QN to u_estimator/weight0[4]$_DFF_P_/D
+   N/A   antenna (the kit has no antenna rules)
+
+The project's checks on the same database, beside it (`make checks-eco1`,
+`make check-views-eco1`, `make clock-skew`), all exited 0: layout (keep-out, M1
+to M7, SLVT 24.71%, 223 pins on their edges, each with its failing copy), scan
+shift through all eight chains (chains 4 and 5 at 1,768 flip-flops, one more than
+in release 1.0, the other six as before), the four-state reset, release 1.0's
+overflow, the views' read-back at SS, TT and FF and the tree balance. The ECO's
+own overflow check in that run read a global route that routed nothing (total
+wirelength 0 um: the router leaves a net with a wire alone), so its pass showed
+nothing; flow/eco1/grt_check.tcl now takes the wires off in its session and fails
+on a net without a route, and was run again on the trimmed database (`eco1-3`).
+
+Its one failure is setup at SS in `func`: -0.012 ps on release 1.0's own worst
+path (`u_lane0/out_index[4]` to `u_estimator/weight0[4]`), which was +0.25 ps
+in release 1.0 and which no ECO cell is on; the wires that the router moved
+beside it changed its parasitics. The flow's extraction (flow/eco_extract.tcl)
+read the same -0.01 ps. The stage now ends with a setup trim
+(flow/eco1/setup_trim.tcl, `ECO1_SETUP_TARGET` 3 ps, hold floor 5 ps): every
+path below the target at the slow corner gets one data-path cell moved to the
+next faster flavour of the same layout, so the wires stay and only the GDS
+changes. On `eco1-2`'s database (`eco1-3`, the trim's steps run by hand in the
+variant `eco1t`) it moved one cell:
+
+.. code-block:: text
+
+   Setup trim: worst setup -0.01 ps, worst hold 7.95 ps, target 3.0 ps
+     round 1: u_estimator/_7683_ OA21x2_ASAP7_75t_R -> OA21x2_ASAP7_75t_L (on a path at -0.01 ps)
+   Setup trim: 1 cells moved; worst setup 5.24 ps, worst hold 7.95 ps
+
+ECO3_SUMMARY
+
+Sign-off of the first routed form (`eco1-pre`)
+-----------------------------------------------
+
+Attempt 10's database (commit 7862c3c's stage by its steps, before the cell
+names and the hold repair of the shift inputs changed, 149 cells added) was
+signed off with `signoff run signoff/atka_enc_eco1.toml -D variant=eco1pre` on
+8 threads, beside the next stage run. Its figures are not the release's; what it
+found changed the stage:
+
+.. code-block:: text
+
+   PASS  placement, size, structure, grid, design, bench (16 of 16), macros, crossings,
+         coverage, electrical, parasitics, corners, lvs, exceptions, constrained,
+         clocks, sdc, power, routing (6 of 6), ir
+   FAIL  slack   hold -3.9 ps (SS), -5.6 (TT), -8.9 (FF) in both modes,
+                 u_budget_ctrl/half_carry_held$_SDFFE_PN0P_/QN to u_coder0/request_position[3]$_DFF_P_/SI
+   FAIL  frozen  clock_tree: the 2 new flip-flops; placement: the 18 swept gates (no exceptions listed yet)
+   FAIL  equiv   u_regfile.cfg_half_carry: next state differs from the synthesised netlist
+   FAIL  gatesim test=config, test=half_carry, test=half_carry_writes: BUDGET reads 0x7f00 for 0xff00
+   FAIL  rtl     137 registers: u_regfile.cfg_half_carry and 136 DCT registers listed as
+                 undecided or unmatched
+
+- The hold miss is the shift path from the new flip-flop to the next one on its
+  chain; the stage now repairs hold at both stitched shift inputs as well.
+- The equivalence failure is the cone comparison's: it had kept every boundary
+  value uniform (the words were drawn at the widened width, so the bias never
+  applied), and under uniform values the unit-wide `busy` was 1 in every one of
+  the 90,112 samples. It therefore took release 1.0's write enable of the
+  `BUDGET` bits, which is gated by `busy`, for the patched netlist's, which takes
+  only `core_rst_n`: the field could not be written while a slice was in flight,
+  which the gate-level runs of the new cases saw. flow/eco1/cones.py now draws
+  fixed words with biased and walking-one and walking-zero values, and takes a
+  register's own signal from the register. A formal comparison of each changed
+  register's data-pin cone in the new edited database against the patched
+  netlist (Yosys `miter` and `sat`, a check run here by hand and not kept in the
+  stage) found all 18 equal.
+- The rtl failure's 136 DCT registers are unchanged by the ECO and passed
+  release 1.0's `rtl` check; this run lists them as undecided or unmatched
+  beside the half-carry field, and whether they pass once that field is right is
+  for the next run to show.
 
 Open
 ----
 
-- No attempt routed clean, so the ECO stage writes no final database yet, and the
-  ECO configuration's layout, timing and equivalence checks have not run. Release
-  1.1 is not signed off, and no view of it is committed.
-- With the 221 nets over the new cells free, the router's last report (after eight passes)
-  has 6 violations that involve a touched net and about 130 between a freed net
-  and a held one (84 end-of-line keep-outs on M2): freeing clears the new cells'
-  pins, and the freed nets' new wires then meet the held wires beside them. The
-  fifth attempt freed those held nets too (258 in all) and stalled at 157, so
-  freeing in rounds only moves the conflict outwards. The next attempt places
-  the new cells where no held M2 wire crosses their pins, or lets the router
-  keep a freed net's old wire wherever that wire is legal.
-- The whole-block hold figure of -23.61 ps before routing was not traced.
-- The routing window keeps cells that straddle its edge, and nets whose pins lie
-  outside it are never freed, which bounds what the freeing can reach.
+- The release run: one clean `make signoff` at the release commit with an empty
+  build folder, and `signoff run --release` on its build, has not been made.
+  Release 1.1 is not signed off until it passes; release 1.0 stands.
+- The ECO stage takes 1 h 27 min against the 40 minutes asked for (above). With
+  release 1.0's rebuild of 3 h 48 min on a fresh machine, the sign-off run's
+  40 minutes and the views' 12, a release run is estimated at about 6 h 10 min,
+  inside the 7 hours, if the rebuild's time holds.
+- Setup at SS reads +0.13 ps on the first routed form (`eco1-pre`) against
+  release 1.0's +0.25 ps, on release 1.0's own worst path (a lane's `out_index`
+  to the estimator's `weight0`), which the ECO did not touch; the ECO's nets
+  moved beside it change its parasitics. The margin is thin, as it was in 1.0.
 
 Bench
 -----

@@ -301,11 +301,11 @@ fakeram model's single typical view and are estimates.
    * - `eco1-3`
      - this record's commit
      - the stage's setup trim on `eco1-2`'s database (one cell to LVT), its views,
-       overflow check and sign-off
-     - +5.24 (flow's extraction)
+       overflow check and sign-off with --record: SIGNOFF PASS
+     - +5.24
      - 0
-     - +7.95 (flow's extraction)
-     - ECO3_OVERFLOW
+     - +7.96 (FF)
+     - 0 (12.64%, ECO overflow check)
      - 
      - 
      - 

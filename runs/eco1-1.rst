@@ -311,7 +311,166 @@ variant `eco1t`) it moved one cell:
      round 1: u_estimator/_7683_ OA21x2_ASAP7_75t_R -> OA21x2_ASAP7_75t_L (on a path at -0.01 ps)
    Setup trim: 1 cells moved; worst setup 5.24 ps, worst hold 7.95 ps
 
-ECO3_SUMMARY
+The trimmed database's views (make handoff of the variant `eco1t` with sign-off's
+own extraction) are byte for byte those of `eco1-2`, since the moved cell is on
+a path between two registers: views/1.1 holds them. Its overflow check
+(flow/eco1/grt_check.tcl, all 80,346 nets' wires off in the session, then
+scripts/check_overflow.py): usage 12.64% (release 1.0: 12.58%), overflow 0 on
+every layer, every net with two pins or more routed.
+
+`signoff run signoff/atka_enc_eco1.toml -D variant=eco1t --record` on the
+trimmed database: the run ended:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 1 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 115 s
+   PASS  size         2 of 2 items passed, 145 s
+   PASS  structure    7 of 7 items passed, 166 s
+   PASS  bench        16 of 16 items passed, 207 s
+   PASS  design       14 of 14 items passed, 215 s
+   PASS  grid         7 of 7 items passed, 218 s
+   PASS  coverage     3 of 3 items passed, 405 s
+   PASS  macros       7 of 7 items passed, 433 s
+   PASS  equiv        6 of 6 items passed, 449 s
+   PASS  crossings    2 of 2 items passed, 554 s
+   PASS  electrical   13 of 13 items passed, 598 s
+   PASS  parasitics   3 of 3 items passed, 606 s
+   PASS  slack        36 of 36 items passed, 622 s
+   PASS  corners      11 of 11 items passed, 624 s
+   PASS  frozen       7 of 7 items passed, 712 s
+   PASS  gatesim      24 of 24 items passed, 996 s
+   PASS  lvs          7 of 7 items passed, 1057 s
+   PASS  power        4 of 4 items passed, 1133 s
+   PASS  mutants      2 of 2 items passed, 1139 s
+   PASS  exceptions   3 of 3 items passed, 1186 s
+   PASS  constrained  19 of 19 items passed, 1188 s
+   PASS  clocks       16 of 16 items passed, 1188 s
+   PASS  sdc          21 of 21 items passed, 1189 s
+   PASS  ir           2 of 2 items passed, 1473 s
+   PASS  rtl          6 of 6 items passed, 1654 s
+   PASS  drc          3 of 3 items passed, 1667 s
+   PASS  routing      6 of 6 items passed, 1759 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS atka_enc_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+
+Its frozen figures: cells_added 151, cells_removed 18, cells_resized 1, cells_moved
+0, nets_rerouted 354 (goals 500, 382 and 722). Worst setup +5.243 ps, worst hold
++7.955 ps. Setup and hold per mode and corner, release 1.0 (`clean-2`'s sign-off
+report) before and `eco1-3` after (scripts/slack_table.py on the two reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, mode, corner
+     - Before (ps)
+     - After (ps)
+     - Worst path after
+   * - setup/func/SS
+     - +0.25
+     - +5.24
+     - u_lane0/out_index[3]$_SDFFE_PN0P_/QN to u_estimator/weight0[6]$_DFF_P_/D
+   * - setup/func/TT
+     - +154.30
+     - +156.05
+     - cout_ready to u_packer/skid_data[62]$_DFFE_PP_/D
+   * - setup/func/FF
+     - +215.96
+     - +215.84
+     - cout_ready to u_packer/skid_data[62]$_DFFE_PP_/D
+   * - setup/shift/SS
+     - +9000.20
+     - +9005.20
+     - u_lane0/out_index[3]$_SDFFE_PN0P_/QN to u_estimator/weight0[6]$_DFF_P_/D
+   * - setup/shift/TT
+     - +9154.30
+     - +9156.10
+     - cout_ready to u_packer/skid_data[62]$_DFFE_PP_/D
+   * - setup/shift/FF
+     - +9216.00
+     - +9215.80
+     - cout_ready to u_packer/skid_data[62]$_DFFE_PP_/D
+   * - hold/func/SS
+     - +25.59
+     - +25.59
+     - axi_aresetn to u_axi_slave/axi_rst_q_n$_DFF_P_/D
+   * - hold/func/TT
+     - +15.37
+     - +15.37
+     - u_coder0/queue_data[0][23]$_DFFE_PP_/QN to u_coder0/queue_data[0][70]$_DFFE_PP_/SI
+   * - hold/func/FF
+     - +8.03
+     - +7.96
+     - u_packer/return_data[24]$_DFF_P_/QN to u_coder1/level_value[8]$_DFF_P_/SI
+   * - hold/shift/SS
+     - +25.59
+     - +25.59
+     - axi_aresetn to u_axi_slave/axi_rst_q_n$_DFF_P_/D
+   * - hold/shift/TT
+     - +15.37
+     - +15.37
+     - u_coder0/queue_data[0][23]$_DFFE_PP_/QN to u_coder0/queue_data[0][70]$_DFFE_PP_/SI
+   * - hold/shift/FF
+     - +8.03
+     - +7.96
+     - u_packer/return_data[24]$_DFF_P_/QN to u_coder1/level_value[8]$_DFF_P_/SI
+   * - output_setup/func/SS
+     - +235.57
+     - +238.22
+     - u_lane0/row_pass/valid_a$_SDFF_PN0_/QN to scan_out[1]
+   * - output_setup/func/TT
+     - +290.67
+     - +288.93
+     - u_line_buffer/free_rows[3]$_SDFF_PN1_/QN to scan_out[0]
+   * - output_setup/func/FF
+     - +315.94
+     - +316.06
+     - u_line_buffer/free_rows[3]$_SDFF_PN1_/QN to scan_out[0]
+   * - output_setup/shift/SS
+     - +9235.60
+     - +9238.20
+     - u_lane0/row_pass/valid_a$_SDFF_PN0_/QN to scan_out[1]
+   * - output_setup/shift/TT
+     - +9290.70
+     - +9288.90
+     - u_line_buffer/free_rows[3]$_SDFF_PN1_/QN to scan_out[0]
+   * - output_setup/shift/FF
+     - +9315.90
+     - +9316.10
+     - u_line_buffer/free_rows[3]$_SDFF_PN1_/QN to scan_out[0]
+   * - output_hold/func/SS
+     - +91.98
+     - +91.94
+     - u_axi_slave/s_axi_rdata[20]$_SDFFE_PN0P_/QN to s_axi_rdata[20]
+   * - output_hold/func/TT
+     - +60.45
+     - +60.41
+     - u_axi_slave/s_axi_rdata[20]$_SDFFE_PN0P_/QN to s_axi_rdata[20]
+   * - output_hold/func/FF
+     - +41.49
+     - +41.49
+     - u_axi_slave/s_axi_rdata[20]$_SDFFE_PN0P_/QN to s_axi_rdata[20]
+   * - output_hold/shift/SS
+     - +91.98
+     - +91.94
+     - u_axi_slave/s_axi_rdata[20]$_SDFFE_PN0P_/QN to s_axi_rdata[20]
+   * - output_hold/shift/TT
+     - +60.45
+     - +60.41
+     - u_axi_slave/s_axi_rdata[20]$_SDFFE_PN0P_/QN to s_axi_rdata[20]
+   * - output_hold/shift/FF
+     - +41.49
+     - +41.49
+     - u_axi_slave/s_axi_rdata[20]$_SDFFE_PN0P_/QN to s_axi_rdata[20]
+
+The rebuilt check of this run compared views/1.1 with `eco1-2`'s views, which
+the trimmed database's own views equal byte for byte (above).
 
 Sign-off of the first routed form (`eco1-pre`)
 -----------------------------------------------
@@ -359,15 +518,21 @@ Open
 
 - The release run: one clean `make signoff` at the release commit with an empty
   build folder, and `signoff run --release` on its build, has not been made.
-  Release 1.1 is not signed off until it passes; release 1.0 stands.
-- The ECO stage takes 1 h 27 min against the 40 minutes asked for (above). With
-  release 1.0's rebuild of 3 h 48 min on a fresh machine, the sign-off run's
-  40 minutes and the views' 12, a release run is estimated at about 6 h 10 min,
+  Release 1.1 is not released until it passes; release 1.0 stands. `eco1-3`'s
+  database came from `eco1-2`'s stage with the trim's steps run by hand (the
+  variant `eco1t`); the release run makes it with `make eco1` in one go.
+- The ECO stage takes 1 h 27 min against the 40 minutes asked for (above), and
+  the setup trim adds its extraction and session (about 10 minutes here). With
+  release 1.0's rebuild of 3 h 48 min on a fresh machine, the views' 9 minutes
+  and a sign-off run of about 40, a release run is estimated at about 6 h 15 min,
   inside the 7 hours, if the rebuild's time holds.
-- Setup at SS reads +0.13 ps on the first routed form (`eco1-pre`) against
-  release 1.0's +0.25 ps, on release 1.0's own worst path (a lane's `out_index`
-  to the estimator's `weight0`), which the ECO did not touch; the ECO's nets
-  moved beside it change its parasitics. The margin is thin, as it was in 1.0.
+- runs/signoff.csv holds `eco1-3`'s rows for `atka_enc_eco1` (its `--record`
+  run), which the release run's record check compares with.
+- Setup at SS: the ECO took release 1.0's own worst path from +0.25 ps to
+  -0.012 ps (`eco1-2`); the stage's setup trim now moves one of its cells to LVT
+  (`eco1-3`). The release run repeats the stage, the trim included, from the start.
+- The ECO stage's 40-minute target is missed (1 h 27 min, plus the trim's
+  extraction and its own session, about 10 minutes more).
 
 Bench
 -----

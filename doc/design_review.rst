@@ -137,8 +137,9 @@ test, assertion or run that covers it. Bench runs are named by their plusargs
      - The plan both stops input at a slice boundary and drops beats while
        disabled, so a reader that relies on back-pressure loses picture data.
      - minor
-     - While disabled, beats before a `sin_sos` are dropped, the `sin_sos` beat is
-       kept and `sin_ready` stays low until enable is set.
+     - While disabled, beats before a `sin_sos` are dropped, and the `sin_sos`
+       beat and at most one beat after it are kept. `sin_ready` is low from the
+       edge after that one beat is accepted until enable is set.
      - `test=config` disables and re-enables under continuous input, in the
        middle of a slice and around six slice starts.
    * - S4

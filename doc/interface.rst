@@ -144,21 +144,27 @@ Once a slice has started, its beats are taken in order until the 1,024th.
    * - Case
      - Outcome
    * - `sin_sos` on any beat after a slice's first, up to its 1,024th
-     - the slice restarts at this beat, also while `ENABLE` is low, and sticky
-       flag `SOS_EARLY` is set
+     - the slice restarts at this beat, and sticky flag `SOS_EARLY` is set. A
+       slice restarted while `ENABLE` is low is received and coded at once. A
+       beat accepted behind a start beat that waits for `ENABLE` is framed when
+       `ENABLE` is set, and its restart and `SOS_EARLY` come then.
    * - the beat right after a slice's 1,024th lacks `sin_sos`
      - the beat is dropped, and so is every beat until one carries `sin_sos`.
-       Sticky flag `SOS_MISSING` is set if `ENABLE` is high at that first beat.
+       Sticky flag `SOS_MISSING` is set if `ENABLE` is high in the cycle after
+       that first beat is accepted, or later while beats ahead of it wait for the
+       line buffer.
    * - beats after a reset, before the first `sin_sos`
      - dropped, no flag
    * - `sin_sof` without `sin_sos`
      - ignored
 
 While `CTRL.ENABLE` is low, the block accepts and drops beats until one carries
-`sin_sos`. That beat is accepted and kept, `sin_ready` falls, and the slice waits
-until `CTRL.ENABLE` is set, so no picture data is lost. Clearing `CTRL.ENABLE`
-during a slice takes effect at its end: the slice in progress is received and coded
-in full. Drops while the block is disabled set no flag.
+`sin_sos`. That beat and at most one beat after it are accepted and kept, and the
+slice waits until `CTRL.ENABLE` is set, so no picture data is lost. `sin_ready` can
+be high until that one beat is accepted, and is low from the next edge until
+`CTRL.ENABLE` is set. Clearing `CTRL.ENABLE` during a slice takes effect at its
+end: the slice in progress is received and coded in full. Drops while the block is
+disabled set no flag.
 
 `sin_ready` also falls when both line-buffer halves are full, which happens only
 when the coded stream is held back.
@@ -168,8 +174,9 @@ Coded stream
 
 Each coded slice leaves as a header word, lane 0's words and lane 1's words, with
 `cout_last` on its last word. The header layout is in the specification (Packing
-and the output SRAMs). `cout_data` and `cout_last` stay stable while `cout_valid` is
-high and `cout_ready` is low. Slices leave in the order in which they arrived.
+and the output SRAMs). Once `cout_valid` is high, it stays high and `cout_data` and
+`cout_last` stay stable until `cout_ready` takes the word, unless a core reset cuts
+the stream. Slices leave in the order in which they arrived.
 
 Registers
 ---------
@@ -194,11 +201,19 @@ Fields not listed read as 0 and ignore writes.
    * - 0x004
      - `STATUS`
      - RO, W1C
-     - [0] `BUSY`, [1] `IDLE`, [2] `SOS_EARLY` (W1C), [3] `SOS_MISSING` (W1C),
-       [4] `ALL_ZERO` (last slice was coded all-zero), [7:5] last ladder index,
-       [8] `LANE_STALL` (W1C, the lanes were stopped by a full coefficient
-       queue), [9] `CODER_STALL` (W1C, a coder waited for an output SRAM),
-       [31:16] slices coded since reset
+     - * [0] `BUSY` and [1] `IDLE`, given below the table
+       * [2] `SOS_EARLY` and [3] `SOS_MISSING` (W1C), set at the second edge after
+         the one that accepts the beat that causes them, or later while beats
+         ahead of it wait for the line buffer
+       * [4] `ALL_ZERO` (the slice was coded all-zero) and [7:5] ladder index,
+         both of the last decision, as `CARRY` and `LATENCY` are. A slice's
+         decision comes more than 1,000 cycles after its last beat (see Requests
+         that meet), so these fields can describe a slice that has not left yet.
+       * [8] `LANE_STALL` (W1C, the lanes were stopped by a full coefficient
+         queue) and [9] `CODER_STALL` (W1C, a coder waited for an output SRAM)
+       * [31:16] slices whose last word has left since reset, all-zero slices
+         included, counted at the edge after the one that takes that word and
+         wrapping at 16 bits
      - 0x0000_0002
    * - 0x008
      - `BUDGET`
@@ -209,7 +224,7 @@ Fields not listed read as 0 and ignore writes.
    * - 0x00C
      - `CARRY`
      - RO
-     - [14:0] carry after the last decision
+     - [14:0] carry left by the last decision, which changes only at decisions
      - 0
    * - 0x010
      - `NCAND`
@@ -239,9 +254,13 @@ Fields not listed read as 0 and ignore writes.
      - 16 each
 
 `BUSY` is high while any part of a slice is in the block, from its first accepted
-beat until its last coded word has left. A start beat that waits for `ENABLE` does
-not count, so you can still write the weights and the ladder before you set
-`ENABLE`. `IDLE` is high when `ENABLE` and `BUSY` are both low.
+beat until its last coded word has left. It rises at the edge after the one that
+accepts a slice's first beat and falls at the edge after the one that takes the
+last word of the last slice in the block. A beat that framing drops belongs to no
+slice. A start beat that waits for `ENABLE` does not count while it waits, so you
+can still write the weights and the ladder before you set `ENABLE`. For that beat
+`BUSY` rises at the edge after the one at which `ENABLE` is set. `IDLE` is high
+when `ENABLE` and `BUSY` are both low.
 
 Access rules
 ~~~~~~~~~~~~
@@ -304,7 +323,7 @@ register or resource.
        same, as long as the configuration does not change in between.
    * - write to `LADDERi`, `WGREENm` or `WCOLOURm`
      - judged by `IDLE` in the cycle in which it lands. No slice starts while
-       `ENABLE` is low, so an accepted table write never meets a slice.
+       `IDLE` is high, so an accepted table write never meets a slice.
 
 Resets
 ------
@@ -336,7 +355,8 @@ At the ports:
   no request is accepted. `s_axi_bvalid` and `s_axi_rvalid` fall likewise while
   `axi_aresetn` is low.
 * A request accepted before `rst_n` falls completes with its response. Its write
-  can be lost, and then the register keeps its reset value.
+  can be lost, and then the register keeps its reset value. The response of a
+  table write lost this way is free (`OKAY` or `SLVERR`).
 * A core reset in mid-slice cuts the coded stream without `cout_last`. After it
   the block drops beats until the next `sin_sos`.
 * An AXI reset alone never changes a register: a write accepted before it either

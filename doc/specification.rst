@@ -254,11 +254,11 @@ padding in each lane. The space available is `A = min(budget + carry, 16384)`, w
 
 The carry then becomes `budget + carry - charge`, limited to the range 0 to
 `budget`, or, with the half-carry limit set (`BUDGET` bit 15, `HALF_CARRY`, from
-release 1.1 on), to the range 0 to `floor(budget / 2)`. It is 0 after reset and
-restarts at 0 for a slice that carries `sin_sof`, before that slice's decision. The
-budget and `HALF_CARRY` are sampled together when a slice's last coefficient enters
-the rate estimator, so a write takes effect for the first slice whose last
-coefficient arrives after it.
+release 1.1 on), to the range 0 to `floor(budget / 2)`. It is 0 after reset. A
+slice that carries `sin_sof` is decided with a carry of 0, and register `CARRY`
+changes only at decisions. The budget and `HALF_CARRY` are sampled together when a
+slice's last coefficient enters the rate estimator, so a write takes effect for the
+first slice whose last coefficient arrives after it.
 
 The limit applies to the carry that each decision leaves, with the slice's own
 budget and `HALF_CARRY`; it does not change the carry that a decision uses. When
@@ -266,7 +266,8 @@ budget and `HALF_CARRY`; it does not change the carry that a decision uses. When
 next slice still has `A = min(budget + carry, 16384)` with that carry, and its
 decision leaves at most `floor(budget / 2)`. From the second slice decided with the
 limit, or from the first slice of the next frame, no slice has more than one and a
-half budgets. Firmware that needs the bound from the first slice sets `HALF_CARRY`
+half budgets of space `A`. A slice that nothing fits still takes its smallest charge
+under rule 2. Firmware that needs the bound from the first slice sets `HALF_CARRY`
 before the frame starts. With `HALF_CARRY` clear (its reset value) the block
 behaves exactly as release 1.0, which has no such field: bit 15 of `BUDGET` read
 as 0 and ignored writes there.

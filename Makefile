@@ -24,7 +24,7 @@ CI_LOG = $(CURDIR)/build/ci_verify.log
 ci:
 	@mkdir -p build; rm -f $(CI_LOG).rc; \
 	echo "ci: model, unit benches and verify in the background, log $(CI_LOG)"; \
-	{ $(MAKE) --no-print-directory model units verify eco1-bench > $(CI_LOG) 2>&1; echo $$? > $(CI_LOG).rc; } & \
+	{ $(MAKE) --no-print-directory model units verify eco1-bench eco1-units > $(CI_LOG) 2>&1; echo $$? > $(CI_LOG).rc; } & \
 	$(MAKE) --no-print-directory place-global CI_PLACE=quick && \
 		$(MAKE) --no-print-directory -j6 --output-sync=target ci-flow early scan-sim reset-sim CI_PLACE=quick; flow=$$?; \
 	wait; cat $(CI_LOG); verify=$$(cat $(CI_LOG).rc 2>/dev/null || echo 1); \
@@ -529,6 +529,11 @@ eco1-src: $(ECO1_SRC)/design.json
 ECO1_CONFIG = signoff/atka_enc_eco1.toml
 eco1-bench: $(ECO1_SRC)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/eco1/signoff_bench
+
+# The control unit bench on the patched register file
+.PHONY: eco1-units
+eco1-units: $(ECO1_SRC)/design.json
+	$(MAKE) -C $(ECO1_SRC)/tests/unit/control run random-start icarus BUILD=$(CURDIR)/build/eco1/units/control
 
 # Bench, coverage and mutants of the patched design
 eco1-verify: $(ECO1_SRC)/design.json

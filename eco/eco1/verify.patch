@@ -944,3 +944,101 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      print("gen_cases: done")
  
  
+diff -ruN a/tests/unit/control/atka_control_tb.sv b/tests/unit/control/atka_control_tb.sv
+--- a/tests/unit/control/atka_control_tb.sv
++++ b/tests/unit/control/atka_control_tb.sv
+@@ -104,6 +104,7 @@
+   logic           read_error;
+   logic           cfg_enable;
+   logic [14:0]    cfg_budget;
++  logic           cfg_half_carry;
+   logic [8*N-1:0] cfg_ladder;
+   logic [511:0]   cfg_wgreen;
+   logic [511:0]   cfg_wcolour;
+@@ -155,6 +156,7 @@
+     .read_error        (read_error),
+     .cfg_enable        (cfg_enable),
+     .cfg_budget        (cfg_budget),
++    .cfg_half_carry    (cfg_half_carry),
+     .cfg_ladder        (cfg_ladder),
+     .cfg_wgreen        (cfg_wgreen),
+     .cfg_wcolour       (cfg_wcolour),
+@@ -187,6 +189,7 @@
+   bit          model_ready = 1'b0;
+   logic        model_enable;
+   logic [14:0] model_budget;
++  logic        model_half_carry;
+   logic [7:0]  model_ladder [8];
+   logic [7:0]  model_green [64];
+   logic [7:0]  model_colour [64];
+@@ -230,7 +233,7 @@
+     end else if (word == 1) begin
+       value = {model_count, 6'd0, model_coder, model_lane, model_index, model_all_zero, model_missing, model_early, model_idle(), model_busy};
+     end else if (word == 2) begin
+-      value[14:0] = model_budget;
++      value[15:0] = {model_half_carry, model_budget};
+     end else if (word == 3) begin
+       value[14:0] = carry;
+     end else if (word == 4) begin
+@@ -304,6 +307,7 @@
+       model_ready = 1'b1;
+       model_enable = 1'b0;
+       model_budget = 15'd8192;
++      model_half_carry = 1'b0;
+       model_ladder = '{8'd255, 8'd181, 8'd128, 8'd90, 8'd64, 8'd45, 8'd32, 8'd23};
+       for (int i = 0; i < 64; i++) begin
+         model_green[i] = 8'd16;
+@@ -343,6 +347,7 @@
+       end
+       if (landing && word == 2 && strobe[1]) begin
+         model_budget[14:8] = data[14:8];
++        model_half_carry = data[15];
+       end
+       if (landing && is_ladder(address) && word - 8 < N && strobe[0]) begin
+         model_ladder[word - 8] = data[7:0];
+@@ -369,6 +374,9 @@
+       if (cfg_budget !== model_budget) begin
+         fail($sformatf("cfg_budget %0d, expected %0d", cfg_budget, model_budget));
+       end
++      if (cfg_half_carry !== model_half_carry) begin
++        fail($sformatf("cfg_half_carry %b, expected %b", cfg_half_carry, model_half_carry));
++      end
+       for (int i = 0; i < N; i++) begin
+         if (cfg_ladder[8*i +: 8] !== model_ladder[i]) begin
+           fail($sformatf("cfg_ladder[%0d] %0d, expected %0d", i, cfg_ladder[8*i +: 8], model_ladder[i]));
+@@ -872,7 +880,7 @@
+       address = 12'(4 * word);
+       read_check(address, reset_word(address), is_mapped(address) ? OKAY : SLVERR);
+     end
+-    if (cfg_enable !== 1'b0 || cfg_budget !== 15'd8192) begin
++    if (cfg_enable !== 1'b0 || cfg_budget !== 15'd8192 || cfg_half_carry !== 1'b0) begin
+       fail("control outputs differ from their reset values");
+     end
+     for (int i = 0; i < N; i++) begin
+@@ -907,7 +915,7 @@
+     read_check(CTRL, 32'd0, OKAY);
+     value = $urandom;
+     write_register(BUDGET, value);
+-    read_check(BUDGET, {17'd0, value[14:0]}, OKAY);
++    read_check(BUDGET, {16'd0, value[15:0]}, OKAY);
+     for (int i = 0; i < 8; i++) begin
+       value = $urandom;
+       write_register(LADDER + 12'(4 * i), value);
+@@ -961,7 +969,7 @@
+         merged[8*j +: 8] = strobe[j] ? second[8*j +: 8] : first[8*j +: 8];
+       end
+       if (address == BUDGET) begin
+-        merged = {17'd0, merged[14:0]};
++        merged = {16'd0, merged[15:0]};
+       end else if (is_ladder(address)) begin
+         merged = {24'd0, merged[7:0]};
+       end
+@@ -1276,7 +1284,7 @@
+     for (int extra = 0; extra < 2; extra++) begin
+       // Reset the core alone, which brings every register back, so a replayed write shows
+       reset_both();
+-      write_register(BUDGET, 32'd100);
++      write_register(BUDGET, 32'h0000_8064);
+       if (extra == 1) begin
+         write_register(WGREEN, 32'h0102_0304);
+       end

@@ -1,5 +1,8 @@
 # Control unit bench
 
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 ROOT := ../../..
 N ?= 4
 SEED ?= 1
@@ -9,18 +12,30 @@ SOURCES := $(RTL) atka_control_tb.sv
 
 .PHONY: run random-start icarus lint
 
+# Pass a run only on its BENCH PASS line with no failure beside it, because both
+# simulators exit with status 0 at $finish
+verdict = if grep -q '^BENCH PASS' $(1) && ! grep -q -E 'BENCH FAIL|%Error' $(1); then \
+	  echo "control bench $@: pass"; \
+	else \
+	  echo "control bench $@: FAIL, log $(1)"; exit 1; \
+	fi
+
 run: $(BUILD)/Vatka_control_tb
-	$(BUILD)/Vatka_control_tb +seed=$(SEED)
+	$(BUILD)/Vatka_control_tb +seed=$(SEED) 2>&1 | tee $(BUILD)/run.log
+	@$(call verdict,$(BUILD)/run.log)
 
 # Start every flip-flop from a random value before the first reset
 random-start: $(BUILD)/Vatka_control_tb
-	$(BUILD)/Vatka_control_tb +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED)
+	$(BUILD)/Vatka_control_tb +seed=$(SEED) +verilator+rand+reset+2 +verilator+seed+$(SEED) 2>&1 \
+	  | tee $(BUILD)/random-start.log
+	@$(call verdict,$(BUILD)/random-start.log)
 
 # Run four-state, so that an unknown output after reset fails a comparison
 icarus: $(SOURCES)
 	mkdir -p $(BUILD)/icarus
 	iverilog -g2012 -P atka_control_tb.N=$(N) -o $(BUILD)/icarus/atka_control_tb.vvp $(SOURCES)
-	vvp -n $(BUILD)/icarus/atka_control_tb.vvp +seed=$(SEED)
+	vvp -n $(BUILD)/icarus/atka_control_tb.vvp +seed=$(SEED) 2>&1 | tee $(BUILD)/icarus/run.log
+	@$(call verdict,$(BUILD)/icarus/run.log)
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal $(ROOT)/rtl/atka_axi_slave.sv

@@ -30,8 +30,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Hold every flip-flop in shift.
-set_case_analysis 1 [get_ports scan_en]
 # Open every clock gate and turn every SRAM off, as the tester does.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -45,6 +43,8 @@ set core_edge [at_mean_arrival clk]
 set axi_edge [at_mean_arrival axi_clk]
 
 # Ports on the core chains
+# scan_en is timed as data with the core ports' budget, because the tester
+# switches every scan enable between shift and capture within a scan clock.
 set_input_delay {*}$core_edge -min 0 $core_inputs
 set_input_delay {*}$core_edge -max 500 $core_inputs
 set_output_delay {*}$core_edge -min 0 $core_outputs

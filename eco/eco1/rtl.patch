@@ -154,6 +154,26 @@ diff -ruN a/rtl/atka_regfile.sv b/rtl/atka_regfile.sv
        CARRY: read_word[14:0] = carry;
        NCAND: read_word[3:0] = 4'(N);
        LATENCY: read_word[7:0] = latency;
+diff -ruN a/rtl/atka_stream_in.sv b/rtl/atka_stream_in.sv
+--- a/rtl/atka_stream_in.sv
++++ b/rtl/atka_stream_in.sv
+@@ -208,8 +208,13 @@
+   end
+ 
+   // Report a slice in progress
+-  // A start beat held for the enable does not count, so that the weights can still
+-  // be written before the encoder is enabled.
+-  assign in_busy = slice_open || (cfg_enable && (!skid_empty || edge_beat));
++  // Only an open slice or a start beat that waits for a line-buffer row counts. A beat
++  // that framing drops belongs to no slice, and a start beat held for the enable does
++  // not count, so that the weights can still be written before the encoder is enabled.
++  logic sos_held;
++
++  assign sos_held = (skid_count != 2'd0 && skid_sos[0]) || (skid_count == 2'd2 && skid_sos[1]) ||
++                    (edge_beat && edge_sos);
++  assign in_busy = slice_open || (cfg_enable && sos_held);
+ 
+ endmodule
 --- a/design.json
 +++ b/design.json
 @@ -11,6 +11,7 @@

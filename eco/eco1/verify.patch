@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-25 19:57:01.163678591 +0000
-+++ b/design.json	2026-12-25 20:00:59.737775255 +0000
-@@ -64,7 +64,9 @@
+--- a/design.json
++++ b/design.json
+@@ -65,7 +65,9 @@
        "+test=framing",
        "+test=reset_core",
        "+test=reset_axi",
@@ -13,8 +13,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/model/atka_model.py b/model/atka_model.py
---- a/model/atka_model.py	2026-12-25 19:57:01.157332910 +0000
-+++ b/model/atka_model.py	2026-12-25 19:57:08.568274665 +0000
+--- a/model/atka_model.py
++++ b/model/atka_model.py
 @@ -54,6 +54,10 @@
  WEIGHT_RESET = 16
  BUDGET_RESET = 8192
@@ -110,8 +110,8 @@ diff -ruN a/model/atka_model.py b/model/atka_model.py
              "slice_index": slice_index,
              "L0_bits": len(lane_bits[0]),
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-25 19:57:01.157399025 +0000
-+++ b/model/test_model.py	2026-12-25 20:53:48.474893853 +0000
+--- a/model/test_model.py
++++ b/model/test_model.py
 @@ -452,6 +452,56 @@
          carry = result["carry"]
  
@@ -267,8 +267,8 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      test_timing,
  ]
 diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
---- a/tb/atka_enc_tb.sv	2026-12-25 19:57:01.161591935 +0000
-+++ b/tb/atka_enc_tb.sv	2026-12-25 20:23:30.695526796 +0000
+--- a/tb/atka_enc_tb.sv
++++ b/tb/atka_enc_tb.sv
 @@ -12,6 +12,9 @@
    localparam int META_SLICES = 16;
    localparam int BEATS_PER_SLICE = 1024;
@@ -279,7 +279,15 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
    localparam logic [11:0] CTRL = 12'h000;
    localparam logic [11:0] STATUS = 12'h004;
    localparam logic [11:0] BUDGET = 12'h008;
-@@ -33,6 +36,7 @@
+@@ -23,6 +26,7 @@
+ 
+   localparam logic [31:0] BUSY = 32'h0000_0001;
+   localparam logic [31:0] IDLE = 32'h0000_0002;
++  localparam logic [31:0] SOS_MISSING = 32'h0000_0008;
+   localparam logic [31:0] LANE_STALL = 32'h0000_0100;
+   localparam logic [31:0] CODER_STALL = 32'h0000_0200;
+   localparam logic [31:0] BUDGET_RESET = 32'd8192;
+@@ -33,6 +37,7 @@
    localparam logic [3:0] OP_WRITE = 4'd1;
    localparam logic [3:0] OP_READ = 4'd2;
    localparam logic [3:0] OP_POLL = 4'd3;
@@ -287,7 +295,7 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
  
    localparam int RESET_CORE = 1;
    localparam int RESET_AXI = 2;
-@@ -187,6 +191,7 @@
+@@ -187,6 +192,7 @@
    int          gap_left;
    bit          feed_fire;
    int unsigned sos_cycles [$];
@@ -295,7 +303,7 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
  
    always @(negedge clk) begin
      if (feed_fire) begin
-@@ -216,6 +221,7 @@
+@@ -216,6 +222,7 @@
      // The beat moves at the next edge
      if (checks_on && sin_valid && sin_ready) begin
        feed_fire = 1'b1;
@@ -303,7 +311,7 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
        if (sin_sos) begin
          sos_cycles.push_back(cycle + 1);
        end
-@@ -617,6 +623,7 @@
+@@ -617,6 +624,7 @@
    int script_next;
    bit script_start;
    bit script_finished;
@@ -311,7 +319,7 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
  
    initial begin : script_runner
      script_start = 1'b0;
-@@ -663,6 +670,14 @@
+@@ -663,6 +671,14 @@
            fail($sformatf("script entry %0d: read of %h gave %h response %0d, expected %h under mask %h response %0d",
                           script_next - 1, addr, data, response, value, mask, expected));
          end
@@ -326,7 +334,7 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
        end else if (op == OP_POLL) begin
          tries = 0;
          forever begin
-@@ -787,10 +802,10 @@
+@@ -787,10 +803,10 @@
  
    // Setup common to every run
    task automatic load_case(input string name);
@@ -341,10 +349,158 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
      note($sformatf("case %s: %0d beats, %0d words, %0d coded slices", name, meta[1], meta[2], meta[3]));
    endtask
  
-@@ -1132,6 +1147,182 @@
+@@ -1132,6 +1148,330 @@
      run_block();
    endtask
  
++  // BUSY while framing drops beats, after a reset and after a slice without a following start
++  localparam int DROPS_AFTER_RESET = 600;
++  localparam int DROPS_AFTER_SLICE = 8000;
++  localparam int DROPS_BEFORE_START = 400;
++
++  logic [27:0] kept_beats [2 * BEATS_PER_SLICE];
++
++  task automatic drop_beats(input int first, input int count);
++    for (int index = first; index < first + count; index++) begin
++      beats[index] = 28'(random_below(1 << 24));
++    end
++  endtask
++
++  task automatic place_slice(input int first, input int slice);
++    for (int index = 0; index < BEATS_PER_SLICE; index++) begin
++      beats[first + index] = kept_beats[slice * BEATS_PER_SLICE + index];
++    end
++  endtask
++
++  function automatic logic [31:0] coded_status(input int count, input logic [63:0] header);
++    return {16'(count), 8'h00, header[4:2], header[1], 4'h0};
++  endfunction
++
++  // Read STATUS until the dropped beats come close to the start beat
++  task automatic status_while_dropping(input int start_beat, input logic [31:0] expected, input string where);
++    logic [31:0] status;
++    int          reads;
++    reads = 0;
++    while (feed_next + 40 < start_beat) begin
++      read_register(STATUS, status);
++      if (status != expected) begin
++        fail($sformatf("STATUS %h from a read accepted at cycle %0d, with beats dropped %s, expected %h",
++                       status, read_accept_cycle, where, expected));
++      end
++      reads = reads + 1;
++      wait_cycles(random_below(16));
++    end
++    if (reads == 0) begin
++      fail($sformatf("no read of STATUS while beats were dropped %s", where));
++    end
++    note($sformatf("%0d reads of STATUS gave %h with beats dropped %s", reads, expected, where));
++  endtask
++
++  // Read STATUS at the edge that accepts the start beat or at the edge after it, and return which.
++  // A read offered at an AXI drive point is accepted three clk edges later, so the distance from
++  // the beat on sin_data to the start beat at that point sets the edge that the read meets.
++  task automatic read_at_start(input int start_beat, input logic [31:0] dropping, output int offset);
++    logic [31:0] status;
++    logic [31:0] expected;
++    logic [1:0]  response;
++    bit          completed;
++    string       edge_name;
++
++    // Look a quarter cycle past each drive point, where the source has settled on the beat of the
++    // next edge
++    do begin
++      axi_drive_point();
++      #(period_ns / 4.0);
++    end while (start_beat - feed_next > 3);
++    axi_read(STATUS, 0, 0, status, response, completed);
++    if (!completed || response != OKAY) begin
++      fail($sformatf("read of %h: response %0d", STATUS, response));
++    end
++    if (feed_next <= start_beat) begin
++      fail($sformatf("start beat %0d not accepted around the read", start_beat));
++    end
++
++    offset = int'(read_accept_cycle) - int'(sos_cycles[sos_cycles.size() - 1]);
++    if (offset == 0) begin
++      expected = dropping;
++    end else if (offset == 1) begin
++      expected = dropping | BUSY;
++    end else begin
++      fail($sformatf("the read met edge %0d from the start beat, not 0 or 1", offset));
++    end
++    edge_name = offset == 0 ? "at the edge that accepts the start beat" : "at the edge after the start beat";
++    if (status != expected) begin
++      fail($sformatf("STATUS %h from a read accepted %s, expected %h", status, edge_name, expected));
++    end
++    note($sformatf("STATUS %h from a read accepted %s", status, edge_name));
++  endtask
++
++  // Assert both resets and clear the stream source and sink for the next case
++  task automatic reset_for_case();
++    rst_n = 1'b0;
++    axi_aresetn = 1'b0;
++    feed_next = 0;
++    feed_end = 0;
++    expect_next = 0;
++    expect_end = 0;
++    header_next = 1'b1;
++    last_seen = 1'b0;
++    script_next = 0;
++  endtask
++
++  task automatic run_busy();
++    logic [31:0] after_slice;
++    int          second_start;
++    int          first_offset;
++    int          second_offset;
++
++    note("BUSY with beats that framing drops");
++    start("workload");
++    run_block();
++    expect_register(STATUS, 32'hFFFF_FFFF, 32'h0);
++
++    // Surround the case's first slice with dropped beats and keep its second for later
++    for (int index = 0; index < 2 * BEATS_PER_SLICE; index++) begin
++      kept_beats[index] = beats[index];
++    end
++    drop_beats(0, DROPS_AFTER_RESET);
++    place_slice(DROPS_AFTER_RESET, 0);
++    drop_beats(DROPS_AFTER_RESET + BEATS_PER_SLICE, DROPS_AFTER_SLICE);
++
++    note($sformatf("%0d beats without a start after the reset", DROPS_AFTER_RESET));
++    expect_end = slice_end(0);
++    feed_end = DROPS_AFTER_RESET + BEATS_PER_SLICE + DROPS_AFTER_SLICE;
++    status_while_dropping(DROPS_AFTER_RESET, 32'h0, "after the reset");
++    read_at_start(DROPS_AFTER_RESET, 32'h0, first_offset);
++    expect_register(STATUS, BUSY | IDLE, BUSY);
++
++    note("beats without a start after the slice");
++    wait_words(slice_end(0), 12000);
++    settle();
++    if (feed_next >= feed_end) begin
++      fail("the dropped beats ran out before the slice had left");
++    end
++    after_slice = coded_status(1, words[0][63:0]) | SOS_MISSING;
++
++    // Place the second slice so that its start beat meets the read at the other edge
++    axi_drive_point();
++    #(period_ns / 4.0);
++    second_start = feed_next + DROPS_BEFORE_START + first_offset;
++    place_slice(second_start, 1);
++    feed_end = second_start + BEATS_PER_SLICE;
++    expect_end = slice_end(1);
++    status_while_dropping(second_start, after_slice, "after the slice");
++    read_at_start(second_start, after_slice, second_offset);
++    if (second_offset == first_offset) begin
++      fail("both start beats met the read at the same edge");
++    end
++    expect_register(STATUS, BUSY | IDLE, BUSY);
++
++    wait_words(slice_end(1), 12000);
++    settle();
++    expect_register(STATUS, 32'hFFFF_FFFF, coded_status(2, words[slice_end(0)][63:0]) | SOS_MISSING);
++  endtask
++
 +  // Half-carry limit through a frame, between slices, at its bounds and across a core reset
 +  task automatic run_half_carry();
 +    int before_reset;
@@ -524,10 +680,23 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
    // Resets alone and together, against a shadow of five registers
    logic [11:0] shadow_addr [5];
    logic [31:0] shadow_reset [5];
-@@ -1485,6 +1676,14 @@
+@@ -1481,9 +1821,24 @@
          watchdog_cycles = 40000;
-         run_framing();
+         run_config();
        end
+-      "framing": begin
++      // The framing run goes on to the BUSY checks after a reset, because sign-off allows the
++      // bench twelve runs
++      "framing", "busy": begin
+         watchdog_cycles = 40000;
+-        run_framing();
++        if (test_name == "framing") begin
++          run_framing();
++          wait_cycles(200);
++          reset_for_case();
++        end
++        run_busy();
++      end
 +      "half_carry": begin
 +        watchdog_cycles = 120000;
 +        run_half_carry();
@@ -535,13 +704,12 @@ diff -ruN a/tb/atka_enc_tb.sv b/tb/atka_enc_tb.sv
 +      "half_carry_writes": begin
 +        watchdog_cycles = 160000;
 +        run_half_carry_writes();
-+      end
+       end
        "reset_core", "reset_axi", "reset_both": begin
          watchdog_cycles = 40000;
-         run_resets(test_name == "reset_core" ? RESET_CORE : test_name == "reset_axi" ? RESET_AXI : RESET_BOTH);
 diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
---- a/tests/cases/gen_cases.py	2026-12-25 19:57:01.159570733 +0000
-+++ b/tests/cases/gen_cases.py	2026-12-25 21:13:45.758468305 +0000
+--- a/tests/cases/gen_cases.py
++++ b/tests/cases/gen_cases.py
 @@ -21,6 +21,7 @@
  WRITE = 1
  READ = 2

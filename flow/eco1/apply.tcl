@@ -418,7 +418,7 @@ foreach flop $new_flops {
   foreach net [list $shift_in [[$flop findITerm QN] getNet] [[$previous findITerm SE] getNet]] {
     touch $net
   }
-  lappend shift_pins [list [$flop getName] SI] [list [$next getName] SI]
+  lappend shift_pins [list [$flop getName] SI] [list [$flop getName] SE] [list [$next getName] SI]
   puts [format "Stitched %s into chain %d after %s, %.1f um of chain wire added" [$flop getName] \
     $chain $previous_name [expr {$best_cost / double($dbu)}]]
 }
@@ -429,10 +429,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ATKA_ECO1_SPEF)
 }
 
-# Delay each changed register's data pin, and the shift input of each new
-# flip-flop and of the flip-flop after it on its chain, until its hold slack
-# reaches the target, as the flow's hold repair did for the registers beside
-# it
+# Delay each changed register's data pin, the shift input and scan enable of
+# each new flip-flop, and the shift input of the flip-flop after it on its
+# chain, until its hold slack reaches the target, as the flow's hold repair did
+# for the registers beside it
 set hold_target [expr {$::env(ATKA_ECO1_HOLD_TARGET) * 1e-12}]
 set hold_count 0
 set hold_pins {}

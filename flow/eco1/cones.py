@@ -9,12 +9,18 @@ gate and net names do not, and Yosys restructures logic well away from the
 change, so the cones are compared by function, not by structure. Both
 netlists are cut at registers, clock gates, SRAMs and ports, and simulated on
 the same random values there (uniform and biased). A register whose next state differs on any of
-them, or that release 1.0 lacks, is changed, and the patched netlist's cone of
-every changed register is written out for flow/eco1/apply.tcl. A cone stops
-at any signal that release 1.0's netlist already has, with the same values,
-on a net that the routed database still holds: that net is used in place of
-a copy. The ECO's equivalence check in sign-off then proves the patched
-database against the patched netlist.
+them, whose next state reads another set of boundary signals, or that release
+1.0 lacks, is changed, and the patched netlist's cone of every changed register
+is written out for flow/eco1/apply.tcl. A cone stops at any signal that release
+1.0's netlist already has, with the same values and the same boundary signals,
+on a net that the routed database still holds: that net is used in place of a
+copy. The ECO's equivalence check in sign-off then proves the patched database
+against the patched netlist.
+
+Random values alone miss a change that shows only when many signals take one
+value together, such as a busy flag that is the OR of a dozen others: the
+boundary signals that a cone reads are compared too, since such a change
+nearly always reads a signal that the old cone did not.
 """
 
 import glob
@@ -205,6 +211,66 @@ class Netlist:
     def storage(self):
         return [inst for inst in self.masters if self.is_boundary(inst)]
 
+    def support(self, net, name_of):
+        """The boundary signals behind a net, registers named by name_of."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        memo = self.supports
+        stack = [(net, False)]
+        open_nets = set()
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            kind, inst, pin = self.source(current)
+            if kind == "port":
+                memo[current] = frozenset([("port", inst)])
+                continue
+            if kind != "cell":
+                memo[current] = frozenset()
+                continue
+            if self.is_boundary(inst):
+                memo[current] = frozenset([("pin", name_of(inst), pin)])
+                continue
+            inputs = [n for p, (d, n) in self.pins[inst].items() if d != "OUTPUT"]
+            if expanded:
+                open_nets.discard(current)
+                memo[current] = frozenset().union(*(memo.get(n, frozenset()) for n in inputs))
+                continue
+            open_nets.add(current)
+            stack.append((current, True))
+            stack.extend((n, False) for n in inputs if n not in memo and n not in open_nets)
+        return memo[net]
+
+    def shape(self, net, name_of):
+        """A hash of the logic behind a net, registers named by name_of."""
+        if not hasattr(self, "shapes"):
+            self.shapes = {}
+        memo = self.shapes
+        stack = [(net, False)]
+        open_nets = set()
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            kind, inst, pin = self.source(current)
+            if kind != "cell":
+                memo[current] = hash((kind, inst if kind == "port" else ""))
+                continue
+            if self.is_boundary(inst):
+                memo[current] = hash(("pin", name_of(inst), pin))
+                continue
+            inputs = sorted((p, n) for p, (d, n) in self.pins[inst].items() if d != "OUTPUT")
+            if expanded:
+                open_nets.discard(current)
+                memo[current] = hash((self.masters[inst], pin,
+                                      tuple((p, memo.get(n, 0)) for p, n in inputs)))
+                continue
+            open_nets.add(current)
+            stack.append((current, True))
+            stack.extend((n, False) for p, n in inputs if n not in memo and n not in open_nets)
+        return memo[net]
+
 
 def tcl_list(line):
     """Split one line written by Tcl's list command."""
@@ -291,6 +357,9 @@ def main():
     ours_sim = Simulator(patched, functions, inputs)
     theirs_sim = Simulator(base, functions, inputs)
 
+    def same_name(inst):
+        return inst
+
     # Compare every register's inputs, the clock aside
     changed = []
     for inst in sorted(patched.storage()):
@@ -303,7 +372,11 @@ def main():
         for p, (d, n) in patched.pins[inst].items():
             if d == "OUTPUT" or p == "CLK":
                 continue
-            if ours_sim.value(n) != theirs_sim.value(base.pins[database_name(inst)][p][1]):
+            theirs = base.pins[database_name(inst)][p][1]
+            if patched.shape(n, database_name) == base.shape(theirs, same_name):
+                continue
+            if ours_sim.value(n) != theirs_sim.value(theirs) or \
+                    patched.support(n, database_name) != base.support(theirs, same_name):
                 changed.append((inst, "changed"))
                 break
     kept = {database_name(inst) for inst in patched.storage()}
@@ -343,7 +416,9 @@ def main():
         kind, inst, _ = patched.source(net)
         if kind == "port" or (kind == "cell" and patched.is_boundary(inst)):
             return None
-        candidates = known.get(ours_sim.value(net))
+        signals = patched.support(net, database_name)
+        candidates = [name for name in known.get(ours_sim.value(net), [])
+                      if base.support(name, same_name) == signals]
         if not candidates:
             return None
         unit = net.split("/")[0]

@@ -310,6 +310,18 @@ fakeram model's single typical view and are estimates.
      - 
      - 
      - `eco1-1.rst`
+   * - `eco1-4`
+     - a9d8743
+     - the `BUSY` change and `scan_en` in shift: bench, coverage and mutants of the
+       patched copy, control bench, cone script on a stand-in; no layout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco1-4.rst`
 
 `runs/signoff.csv` is written by `signoff run signoff/atka_enc.toml --record`; the
 committed file is `signoff-5`'s, and later sign-off runs compare their main

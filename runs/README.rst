@@ -322,6 +322,18 @@ fakeram model's single typical view and are estimates.
      - 
      - 
      - `eco1-4.rst`
+   * - `eco1-5`
+     - a9d8743
+     - release 1.0's rebuild, the ECO stage on the current patch, its views, project
+       checks and sign-off with --record: SIGNOFF PASS
+     - +6.22
+     - 0
+     - +7.92 (FF)
+     - 0 (12.65%, ECO overflow check)
+     - 
+     - 
+     - 
+     - `eco1-5.rst`
 
 `runs/signoff.csv` is written by `signoff run signoff/atka_enc.toml --record`; the
 committed file is `signoff-5`'s, and later sign-off runs compare their main

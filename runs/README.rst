@@ -334,7 +334,20 @@ fakeram model's single typical view and are estimates.
      - 
      - 
      - `eco1-5.rst`
+   * - `signoff-7`
+     - 8e6ba3f
+     - release 1.0's database under the current shift constraints: record failed
+       on two figures, then --record: SIGNOFF PASS
+     - +0.25
+     - 0
+     - +8.03 (FF)
+     - 0
+     - 
+     - 
+     - 
+     - `signoff-7.rst`
 
-`runs/signoff.csv` is written by `signoff run signoff/atka_enc.toml --record`; the
-committed file is `signoff-5`'s, and later sign-off runs compare their main
-figures with it.
+`runs/signoff.csv` is written by `signoff run CONFIG --record` for each sign-off
+configuration. The `atka_enc` rows are `signoff-7`'s (release 1.0's database under the current
+shift constraints) and the `atka_enc_eco1` rows `eco1-5`'s, and later sign-off
+runs compare their main figures with them.

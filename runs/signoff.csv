@@ -6,13 +6,13 @@ atka_enc,core_area_um2,40157.3
 atka_enc,die_area_um2,42305.8
 atka_enc,die_aspect_ratio,1.5
 atka_enc,excepted_endpoints,0
-atka_enc,exceptions,4
+atka_enc,exceptions,3
 atka_enc,hold_slack_ns,0.008033
 atka_enc,period_ns,1
 atka_enc,power_mw,83.1955
 atka_enc,setup_slack_ns,0.000248
 atka_enc,synth_cells,80965
-atka_enc,timed_endpoints,51406
+atka_enc,timed_endpoints,63876
 atka_enc,wire_length_um,371521
 atka_enc_eco1,bench_decision_latency_cycles,10
 atka_enc_eco1,bench_slice_interval_cycles,1024

@@ -183,7 +183,8 @@ class Netlist:
                         self.driver[net] = ("cell", inst, pin)
                     else:
                         self.loads.setdefault(net, []).append((inst, pin))
-        self.memo = {}
+        self.supports = {}
+        self.shapes = {}
 
     def is_boundary(self, inst):
         return self.kinds[inst] == "BLOCK" or STORAGE.match(self.masters[inst]) is not None
@@ -192,30 +193,11 @@ class Netlist:
         """The driver of a net: ('port', name, ''), ('cell', inst, pin) or ('none', net, '')."""
         return self.driver.get(net, ("none", net, ""))
 
-    def signature(self, net):
-        if net in self.memo:
-            return self.memo[net]
-        kind, inst, pin = self.source(net)
-        if kind != "cell":
-            result = (kind, inst if kind == "port" else "")
-        elif self.is_boundary(inst):
-            result = ("reg", inst, pin)
-        else:
-            self.memo[net] = ("loop", net)
-            inputs = tuple(sorted((p, self.signature(n)) for p, (d, n) in self.pins[inst].items()
-                                  if d != "OUTPUT"))
-            result = ("gate", self.masters[inst], pin, hash(inputs))
-        self.memo[net] = result
-        return result
-
     def storage(self):
         return [inst for inst in self.masters if self.is_boundary(inst)]
 
-    def support(self, net, name_of):
-        """The boundary signals behind a net, registers named by name_of."""
-        if not hasattr(self, "supports"):
-            self.supports = {}
-        memo = self.supports
+    def fold(self, net, memo, leaf, gate):
+        """A value of the logic behind a net, from the values of its inputs."""
         stack = [(net, False)]
         open_nets = set()
         while stack:
@@ -223,53 +205,45 @@ class Netlist:
             if current in memo:
                 continue
             kind, inst, pin = self.source(current)
-            if kind == "port":
-                memo[current] = frozenset([("port", inst)])
-                continue
-            if kind != "cell":
-                memo[current] = frozenset()
-                continue
-            if self.is_boundary(inst):
-                memo[current] = frozenset([("pin", name_of(inst), pin)])
-                continue
-            inputs = [n for p, (d, n) in self.pins[inst].items() if d != "OUTPUT"]
-            if expanded:
-                open_nets.discard(current)
-                memo[current] = frozenset().union(*(memo.get(n, frozenset()) for n in inputs))
-                continue
-            open_nets.add(current)
-            stack.append((current, True))
-            stack.extend((n, False) for n in inputs if n not in memo and n not in open_nets)
-        return memo[net]
-
-    def shape(self, net, name_of):
-        """A hash of the logic behind a net, registers named by name_of."""
-        if not hasattr(self, "shapes"):
-            self.shapes = {}
-        memo = self.shapes
-        stack = [(net, False)]
-        open_nets = set()
-        while stack:
-            current, expanded = stack.pop()
-            if current in memo:
-                continue
-            kind, inst, pin = self.source(current)
-            if kind != "cell":
-                memo[current] = hash((kind, inst if kind == "port" else ""))
-                continue
-            if self.is_boundary(inst):
-                memo[current] = hash(("pin", name_of(inst), pin))
+            if kind != "cell" or self.is_boundary(inst):
+                memo[current] = leaf(kind, inst, pin)
                 continue
             inputs = sorted((p, n) for p, (d, n) in self.pins[inst].items() if d != "OUTPUT")
             if expanded:
                 open_nets.discard(current)
-                memo[current] = hash((self.masters[inst], pin,
-                                      tuple((p, memo.get(n, 0)) for p, n in inputs)))
+                memo[current] = gate(inst, pin, [(p, memo.get(n)) for p, n in inputs])
                 continue
+            # A combinational loop is cut where it closes, and reads as None there
             open_nets.add(current)
             stack.append((current, True))
             stack.extend((n, False) for p, n in inputs if n not in memo and n not in open_nets)
         return memo[net]
+
+    def support(self, net, name_of):
+        """The boundary signals behind a net, registers named by name_of."""
+        def leaf(kind, inst, pin):
+            if kind == "port":
+                return frozenset([("port", inst)])
+            if kind != "cell":
+                return frozenset()
+            return frozenset([("pin", name_of(inst), pin)])
+
+        def gate(inst, pin, inputs):
+            return frozenset().union(*(value or frozenset() for _, value in inputs))
+
+        return self.fold(net, self.supports, leaf, gate)
+
+    def shape(self, net, name_of):
+        """A hash of the logic behind a net, registers named by name_of."""
+        def leaf(kind, inst, pin):
+            if kind != "cell":
+                return hash((kind, inst if kind == "port" else ""))
+            return hash(("pin", name_of(inst), pin))
+
+        def gate(inst, pin, inputs):
+            return hash((self.masters[inst], pin, tuple((p, value or 0) for p, value in inputs)))
+
+        return self.fold(net, self.shapes, leaf, gate)
 
 
 def tcl_list(line):

@@ -42,6 +42,9 @@ ECO stage
    Setup trim: 1 cells moved; worst setup 6.22 ps, worst hold 7.92 ps
    count_rerouted: 403 nets rerouted, 301 touched, 102 moved
 
+flow/eco1/cones.py was restructured after this run (commit 9981160); from this
+stage's dumps it writes the same patch byte for byte.
+
 The 162 cells are the 155 of the cones, 2 scan flip-flops and 5 hold delay cells
 (one data pin, four shift inputs). The 28 removed are the old cones' gates that the
 edit left without loads; flow/eco1/frozen_except.py wrote them and the 2 new

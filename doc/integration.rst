@@ -16,9 +16,14 @@ the earlier layout `route-1`, the text says so.
 Release 1.1 adds `HALF_CARRY` (`BUDGET` bit 15), which limits the carry that a
 decision leaves to half a budget, rounded down. Release 1.0 has no such field: bit
 15 reads as 0 there and ignores writes. Firmware written for 1.0 runs unchanged on
-1.1, since the field resets to 0, and with it at 0 the block behaves exactly as
-1.0 does. Release 1.1 keeps the ports, pins, outline and every other register of
-1.0. It is built as an ECO on 1.0's routed database and is not released yet: until
+1.1, since the field resets to 0, and with it at 0 the block codes every slice
+exactly as 1.0 does. In 1.1, `STATUS.BUSY` stays low while the framing drops
+beats (before the first `sin_sos` after a reset, and after a slice's 1,024th beat
+until the next `sin_sos`), where 1.0 set it for any beat in the block while
+`ENABLE` was high. The shift constraints of 1.1 time `scan_en` as data with the
+core ports' budget, so the top level must change it between 0 and 500 ps after
+the mean clock arrival at the block's registers. Release 1.1 keeps the ports,
+pins, outline and every other register of 1.0. It is built as an ECO on 1.0's routed database and is not released yet: until
 the README names it under Releases, the package and every figure here are release
 1.0's.
 

@@ -268,9 +268,9 @@ decision leaves at most `floor(budget / 2)`. From the second slice decided with 
 limit, or from the first slice of the next frame, no slice has more than one and a
 half budgets of space `A`. A slice that nothing fits still takes its smallest charge
 under rule 2. Firmware that needs the bound from the first slice sets `HALF_CARRY`
-before the frame starts. With `HALF_CARRY` clear (its reset value) the block
-behaves exactly as release 1.0, which has no such field: bit 15 of `BUDGET` read
-as 0 and ignored writes there.
+before the frame starts. With `HALF_CARRY` clear (its reset value) the rate
+control behaves exactly as release 1.0's, which has no such field: bit 15 of
+`BUDGET` read as 0 and ignored writes there.
 
 Charging the header and padding as well as the bound keeps the long-run spend at
 one budget a slice. Without them, a slice that fits exactly would carry 190 bits
